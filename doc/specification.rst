@@ -1,0 +1,282 @@
+Colonial-TDEC specification
+===========================
+
+Colonial-TDEC is the downlink turbo decoder of a Cat-NB2 modem die. It combines
+the repetitions of one NPDSCH transport block in a rate-matching circular
+buffer, copies that buffer into decoder banks at checkpoints chosen by
+software, and decodes the block with four radix-2 max-log-MAP engines until
+CRC-24A passes or the iteration limit is spent. It also carries the
+application subsystem's 64-bit AXI4 link across the die through two register
+slices. The block is one hard macro in IHP SG13G2, implemented flat as one
+level named ``tdec``, with a core clock of 128 MHz.
+
+Ports, registers and the outcome of every conflict seen at the ports are
+given in the interface specification (doc/interface.rst). This document gives
+the function, the units and their schedule, the memories, the clocks and
+resets, test and the physical plan. Every result of the decoder is bit-exact
+against the reference model in ``model/``, which implements exactly the
+arithmetic and the schedule below.
+
+Block sizes
+-----------
+
+The turbo block size K is a size of the QPP interleaver table (3GPP TS 36.212,
+section 5.1.3.2.3, Table 5.1.3-3) from 40 to 2,560 bits. A transport block of
+K-24 bits with its CRC-24A fills the turbo block exactly, so there are no
+filler bits and no code block segmentation. Software writes K and the
+interleaver parameters f1 and f2 of that size. The design supports every K of
+the table up to 2,560; the testbench uses 40, 1,056 and 2,560.
+
+The following sizes are derived from K at START and held for the block.
+
+=============  ==========================  =========  ===========
+name           value                       K = 40     K = 2,560
+=============  ==========================  =========  ===========
+D              K + 4                       44         2,564
+R              ceil(D / 32), rows          2          81
+K_PI           32 R                        64         2,592
+N_D            K_PI - D, dummy bits        20         28
+N_CB           3 K_PI, buffer positions    192        7,776
+k0             2 R, start position         4          162
+S              K / 4, segment length       10         640
+B              K / 8, bank depth           5          320
+W              ceil(S / 16), windows       1          40
+=============  ==========================  =========  ===========
+
+K is a multiple of 8, so N_D is 4, 12, 20 or 28 and never zero.
+
+Soft values
+-----------
+
+The demapper delivers descrambled soft values, four per beat of
+``s_soft_tdata``. Value n of a beat is bits 8n+5 to 8n of the beat, a 6-bit
+two's complement number from -32 to 31; bits 8n+7 and 8n+6 are ignored.
+Value 0 of a beat comes first. A positive value favours the bit 0. Every
+soft value, buffer value, extrinsic value and LLR below has this sign
+convention.
+
+Rate matching and combining
+---------------------------
+
+The encoder output streams d0 (systematic), d1 (parity 1) and d2 (parity 2)
+have D = K + 4 bits each, including the tail bits of 3GPP TS 36.212, section
+5.1.3.2.2. Each stream passes through the sub-block interleaver of 3GPP TS
+36.212, section 5.1.4.1.1, with 32 columns, R rows, N_D leading dummy bits and
+the inter-column permutation P below.
+
+::
+
+    P = 0 16 8 24 4 20 12 28 2 18 10 26 6 22 14 30
+        1 17 9 25 5 21 13 29 3 19 11 27 7 23 15 31
+
+The circular buffer has N_CB = 3 K_PI positions.
+
+* Position k < K_PI holds d0 index 32 r + P[j] - N_D, with j = floor(k / R)
+  and r = k mod R.
+* Position K_PI + 2q holds d1 index 32 r + P[j] - N_D, with j = floor(q / R)
+  and r = q mod R.
+* Position K_PI + 2q + 1 holds d2 index pi(q) - N_D, with
+  pi(q) = (P[floor(q / R)] + 32 (q mod R) + 1) mod K_PI.
+
+A negative index marks a null position, which holds no value. Each stream
+has exactly N_D null positions.
+
+The buffer holds one 8-bit two's complement value per position. START sets
+every position to 0. The values of a transport block arrive as repetitions of
+E values each, where E is a multiple of 4 written by software. Value v of a
+repetition (v = 0, 1, ... E-1) goes to the v-th position that is not null,
+counting from k0 = 2R upward and wrapping from N_CB - 1 to 0. The first value
+of every repetition goes to k0 again (redundancy version 0 in every
+repetition). Each value is added to its position and the sum is saturated to
+the range -127 to 127.
+
+Beats are counted from START. A repetition boundary always falls on a beat
+boundary because E is a multiple of 4.
+
+Bank contents
+-------------
+
+At a checkpoint the buffer is copied into eight decoder banks. Trellis step i
+(0 to K-1) of the first constituent code lies in bank floor(i / B) at address
+i mod B. Each bank word holds four bytes.
+
+=====  ==========================================================
+byte   content of the word at natural step i
+=====  ==========================================================
+0      systematic value, d0 index i
+1      parity-1 value, d1 index i
+2      parity-2 value of interleaved step j, d2 index j, where QPP(j) = i
+3      extrinsic value, 0 after the copy
+=====  ==========================================================
+
+QPP(j) = (f1 j + f2 j^2) mod K is the turbo interleaver of 3GPP TS 36.212,
+section 5.1.3.2.3. Storing parity 2 of interleaved step j at address QPP(j)
+lets the second constituent decoder read one word a step.
+
+The twelve tail values (d0, d1 and d2 indices K to K+3) are held in registers
+of the loader. They map to the tail bits as follows, where x and z belong to
+the first constituent encoder and x' and z' to the second.
+
+======  ==============  ==============  ==============  ==============
+stream  index K         index K+1       index K+2       index K+3
+======  ==============  ==============  ==============  ==============
+d0      x(K)            z(K+1)          x'(K)           z'(K+1)
+d1      z(K)            x(K+2)          z'(K)           x'(K+2)
+d2      x(K+1)          z(K+2)          x'(K+1)         z'(K+2)
+======  ==============  ==============  ==============  ==============
+
+The plan placed the tail values at addresses 504 to 509 of bank 7. They are
+kept in loader registers instead, because only the tail metric calculation
+reads them and it runs once per copy.
+
+Constituent code
+----------------
+
+Both constituent encoders are the recursive systematic code of 3GPP TS
+36.212, section 5.1.3.2.1, with feedback g0 = 1 + D^2 + D^3 and feedforward
+g1 = 1 + D + D^3. The state is (r1, r2, r3), the contents of the three delay
+elements, with index s = 4 r1 + 2 r2 + r3. For input bit u:
+
+* feedback f = u xor r2 xor r3,
+* parity p = f xor r1 xor r3,
+* next state (f, r1, r2).
+
+A tail step uses u = r2 xor r3, so that f = 0, and sends x = u and z = p.
+Three tail steps return the encoder to state 0.
+
+Branch and state metrics
+------------------------
+
+For a step with systematic value Ls, a priori value La and parity value Lp,
+let A = Ls + La and B = Lp. The branch metric of a transition with input bit u
+and parity bit p is
+
+    gamma(u, p) = (A if u = 0, else 0) + (B if p = 0, else 0).
+
+In tail steps La is 0.
+
+State metrics are 12-bit two's complement values kept modulo 4,096. The
+forward recursion is alpha(k+1, s') = max over the two transitions s -> s' of
+alpha(k, s) + gamma(k). The backward recursion is beta(k, s) = max over the
+two transitions s -> s' of beta(k+1, s') + gamma(k). Each sum is formed modulo
+4,096, and the larger of two candidates is chosen by the sign of their
+difference modulo 4,096. Every recursion advances one trellis step a cycle.
+No normalisation is applied.
+
+The comparison is exact while all metrics of one step lie within 2,047 of
+each other. With |A| <= 254 and |B| <= 127 one step spreads the branch metrics
+by at most 381. Every state of the code is reached from every other in three
+steps, so after three steps the spread is at most 3 x 381 = 1,143, whatever
+the start. A start with spread 512 (below) grows to at most 512 + 2 x 381 =
+1,274 within the first two steps. The largest difference that a comparison
+sees is therefore 1,274 + 381 = 1,655, below 2,048, so 12 bits suffice. The
+model asserts this bound on every comparison.
+
+Start values are:
+
+* a known state 0 (start of the first constituent segment, end of the tail):
+  0 for state 0 and -512 for the other seven states,
+* training start and unknown boundaries in the first iteration: 0 for all
+  states.
+
+The metric beta(K) at the end of each code's trellis is computed once per
+copy from the tail values, by three backward steps from the known state 0
+after tail step K+2, using A = x and B = z of each tail step.
+
+LLR and extrinsic values
+------------------------
+
+For step k, let a(s) = alpha(k, s) - alpha(k, 0) and b(s) = beta(k+1, s) -
+beta(k+1, 0), each taken modulo 4,096 as a signed 12-bit value. Over the
+sixteen transitions s -> s' of the step,
+
+    M(u) = max over transitions with input u of a(s) + (B if p = 0, else 0) + b(s')
+
+in exact integer arithmetic, and Le = M(0) - M(1).
+
+* The extrinsic value written back is floor(3 Le / 4), saturated to the range
+  -127 to 127.
+* The hard decision is 1 when A + Le < 0 and 0 otherwise.
+
+Decoding schedule
+-----------------
+
+An iteration is two half-iterations. The first decodes the first constituent
+code in natural order, with Lp = parity 1. The second decodes the second code
+in interleaved order: its step j reads the word at natural address QPP(j),
+with Lp = parity 2 (byte 2) and La = byte 3. In both, La is the extrinsic
+byte of the word read and the new extrinsic value is written back to the same
+byte of the same word. The second half-iteration also writes the hard
+decision of natural bit QPP(j).
+
+Each of the four engines owns one segment of S = K/4 steps: engine e decodes
+steps e S to (e+1) S - 1 of the code. Engine e therefore reads banks 2e and
+2e+1 in the first half-iteration. A segment is cut into W windows of 16 steps;
+window w holds steps 16w to 16w+15 of the segment, and steps at or beyond S
+are empty. Only the last window can hold empty steps. An empty step leaves
+every recursion unchanged and writes nothing.
+
+The half-iteration runs in slots of 16 cycles. In slot t an engine
+
+* reads window t, last step first, and runs a training backward recursion
+  over it from all-zero metrics (t < W),
+* runs the backward recursion over window t-2, last step first, and stores
+  beta(k+1) of each step k (2 <= t <= W+1),
+* runs the forward recursion over window t-3, first step first, forming the
+  LLR of each step from the stored backward metrics and writing its extrinsic
+  value (3 <= t <= W+2).
+
+The backward recursion over window w < W-1 starts from the result of the
+training over window w+1. Over the last window it starts from the segment's
+end boundary. The forward recursion over window 0 starts from the segment's
+start boundary, and continues from window to window.
+
+Segment boundaries use the metrics of the previous iteration of the same
+code:
+
+* the start boundary of engine 0 is the known state 0,
+* the start boundary of engine e > 0 is the forward metric alpha at the end of
+  engine e-1's segment,
+* the end boundary of engine 3 is beta(K) from the tail values,
+* the end boundary of engine e < 3 is the backward metric beta at the start
+  of engine e+1's segment.
+
+In the first iteration after a copy the inner boundaries are 0 for all
+states. Boundary values found in a half-iteration take effect from the next
+iteration.
+
+All engines use the same offset within their segments in the same cycle.
+QPP is contention-free for every divisor of K, so the eight steps j + m K/8
+(m = 0 to 7) always lie in eight different banks. The engines' reads are four
+of those, as are their writes, so port A of each bank sees at most one read
+and port B at most one write in any cycle. A half-iteration starts only after
+the last write of the one before, so a read and a write never meet on one
+address in one cycle. The testbench asserts both rules.
+
+A half-iteration takes (W + 3) x 16 cycles plus the pipeline, 698 cycles at
+K = 2,560 against a bound of K/4 + 80 = 720, counted from the first bank read
+to the last bank write.
+
+Early stop
+----------
+
+After the second half-iteration of each iteration the CRC-24A of the K hard
+decisions c(0) ... c(K-1) in natural order is checked, 32 bits a cycle, while
+the next half-iteration runs. The generator is
+
+    g(D) = D^24 + D^23 + D^18 + D^17 + D^14 + D^11 + D^10 + D^7 + D^6 + D^5 + D^4 + D^3 + D + 1
+
+(3GPP TS 36.212, section 5.1.1). The check passes when c(0) D^(K-1) + ... +
+c(K-1) is divisible by g(D). The remainder is reported in the CRC register.
+
+On a pass the running half-iteration is abandoned, the K-24 transport block
+bits c(0) ... c(K-25) stream out on ``m_dec``, ``stop_req`` rises, combining
+stops and the decoder idles with its clocks gated until software starts the
+next block. After the iteration limit (8 by default) is spent without a pass,
+the decode has failed and the decoder waits for the next checkpoint while
+combining continues.
+
+A copy in which every copied value is 0 carries no received information.
+Such a checkpoint is counted as empty and no decode is started; the decoder
+waits for the next checkpoint. A block whose values are genuinely all zero
+after combining cannot be told apart and is never decoded.

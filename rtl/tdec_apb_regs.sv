@@ -1,0 +1,46 @@
+module tdec_apb_regs (
+  input  logic        apb_pclk,
+  input  logic        apb_rst_n,
+  input  logic        apb_psel,
+  input  logic        apb_penable,
+  input  logic        apb_pwrite,
+  input  logic [11:0] apb_paddr,
+  input  logic [31:0] apb_pwdata,
+  input  logic [3:0]  apb_pstrb,
+  input  logic [2:0]  apb_pprot,
+  output logic [31:0] apb_prdata,
+  output logic        apb_pready,
+  output logic        apb_pslverr,
+
+  input  logic        clk,
+  input  logic        core_rst_n,
+
+  output logic        cmd_valid,
+  output logic [1:0]  cmd_code,
+  output logic [11:0] cmd_k,
+  output logic [11:0] cmd_f1,
+  output logic [11:0] cmd_f2,
+  output logic [15:0] cmd_e,
+  output logic [3:0]  cmd_iter,
+  output logic [23:0] cmd_ckpt,
+
+  input  logic        st_active,
+  input  logic        st_copying,
+  input  logic        st_decoding,
+  input  logic        st_passed,
+  input  logic        st_failed,
+  input  logic        st_late,
+  input  logic        st_empty,
+  input  logic        st_refused,
+  input  logic        st_streaming,
+  input  logic [23:0] st_beats,
+  input  logic [23:0] st_snapshot,
+  input  logic [23:0] st_discarded,
+  input  logic [3:0]  st_iterations,
+  input  logic [7:0]  st_abandoned,
+  input  logic [7:0]  st_empties,
+  input  logic [23:0] st_crc,
+  input  logic [9:0]  st_half_iter
+);
+
+endmodule
