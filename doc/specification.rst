@@ -85,10 +85,12 @@ The buffer holds one 8-bit two's complement value per position. START sets
 every position to 0. The values of a transport block arrive as repetitions of
 E values each, where E is a multiple of 4 written by software. Value v of a
 repetition (v = 0, 1, ... E-1) goes to the v-th position that is not null,
-counting from k0 = 2R upward and wrapping from N_CB - 1 to 0. The first value
+counting from k0 = 2R upward and wrapping from N_CB - 1 to 0. A repetition
+longer than the N_CB - 3 N_D valid positions goes round the buffer again
+within the repetition. The first value
 of every repetition goes to k0 again (redundancy version 0 in every
 repetition). Each value is added to its position and the sum is saturated to
-the range -127 to 127.
+the range -127 to 127 after every addition, in stream order.
 
 Beats are counted from START. A repetition boundary always falls on a beat
 boundary because E is a multiple of 4.
@@ -180,8 +182,10 @@ Start values are:
   states.
 
 The metric beta(K) at the end of each code's trellis is computed once per
-copy from the tail values, by three backward steps from the known state 0
-after tail step K+2, using A = x and B = z of each tail step.
+copy from the tail values, by three backward steps from the known state 0 at
+step K+3, using A = x and B = z of each tail step. A tail step is computed
+like any other step, with both transitions of each state and the larger
+candidate kept; the transitions are not forced to the tail input.
 
 LLR and extrinsic values
 ------------------------
@@ -194,9 +198,12 @@ sixteen transitions s -> s' of the step,
 
 in exact integer arithmetic, and Le = M(0) - M(1).
 
-* The extrinsic value written back is floor(3 Le / 4), saturated to the range
-  -127 to 127.
-* The hard decision is 1 when A + Le < 0 and 0 otherwise.
+* The extrinsic value written back is floor(3 Le / 4), rounded toward minus
+  infinity (an arithmetic shift of 3 Le), then saturated to the range -127
+  to 127. Le itself needs 14 bits.
+* The hard decision is 1 when A + Le < 0 and 0 otherwise, with the A and Le
+  of the second code. Hard decisions come only from the second
+  half-iteration.
 
 Decoding schedule
 -----------------
@@ -228,16 +235,18 @@ The half-iteration runs in slots of 16 cycles. In slot t an engine
 
 The backward recursion over window w < W-1 starts from the result of the
 training over window w+1. Over the last window it starts from the segment's
-end boundary. The forward recursion over window 0 starts from the segment's
+end boundary at step S. The training over the last window still runs, and
+its result is not used. The forward recursion over window 0 starts from the segment's
 start boundary, and continues from window to window.
 
 Segment boundaries use the metrics of the previous iteration of the same
 code:
 
-* the start boundary of engine 0 is the known state 0,
+* the start boundary of engine 0 is the known state 0 in every iteration,
 * the start boundary of engine e > 0 is the forward metric alpha at the end of
   engine e-1's segment,
-* the end boundary of engine 3 is beta(K) from the tail values,
+* the end boundary of engine 3 is beta(K) from the tail values in every
+  iteration,
 * the end boundary of engine e < 3 is the backward metric beta at the start
   of engine e+1's segment.
 
@@ -267,7 +276,9 @@ the next half-iteration runs. The generator is
     g(D) = D^24 + D^23 + D^18 + D^17 + D^14 + D^11 + D^10 + D^7 + D^6 + D^5 + D^4 + D^3 + D + 1
 
 (3GPP TS 36.212, section 5.1.1). The check passes when c(0) D^(K-1) + ... +
-c(K-1) is divisible by g(D). The remainder is reported in the CRC register.
+c(K-1) is divisible by g(D). The remainder of that polynomial itself (not of
+its product with D^24) is reported in the CRC register, bit i holding the
+coefficient of D^i. Iterations are counted from 1.
 
 On a pass the running half-iteration is abandoned, the K-24 transport block
 bits c(0) ... c(K-25) stream out on ``m_dec``, ``stop_req`` rises, combining
@@ -276,7 +287,14 @@ next block. After the iteration limit (8 by default) is spent without a pass,
 the decode has failed and the decoder waits for the next checkpoint while
 combining continues.
 
-A copy in which every copied value is 0 carries no received information.
-Such a checkpoint is counted as empty and no decode is started; the decoder
-waits for the next checkpoint. A block whose values are genuinely all zero
-after combining cannot be told apart and is never decoded.
+A copy in which every copied value is 0, the tail values included, carries
+no received information. Such a checkpoint is counted as empty and no decode
+is started; the decoder waits for the next checkpoint. A transport block of
+all zeros still decodes, because its soft values are not zero.
+
+The all-zero word passes CRC-24A. A copy that holds only a few non-zero
+values can therefore decode to all zeros and pass in the first iteration,
+which ends the block with false bits. The model shows this with a single
+non-zero value in an empty buffer, and with a checkpoint at beat 1 of
+K = 40. Software must not set a checkpoint before a useful share of the first
+repetition has arrived; the design has no guard against it.
