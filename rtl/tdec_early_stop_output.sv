@@ -1,0 +1,66 @@
+module tdec_early_stop_output (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        push,
+  input  logic [31:0] push_data,
+  input  logic        push_last,
+  output logic [2:0]  count,
+
+  output logic        m_dec_tvalid,
+  input  logic        m_dec_tready,
+  output logic [31:0] m_dec_tdata,
+  output logic        m_dec_tlast
+);
+
+  // four entries ahead of the output register, so the producer can run at
+  // one beat a cycle while deciding from registered state only
+  logic [32:0] entry [4];
+  logic [1:0]  write_pointer;
+  logic [1:0]  read_pointer;
+  logic        pop;
+
+  assign pop = (count != 3'd0) && (!m_dec_tvalid || m_dec_tready);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 4; i++) begin
+        entry[i] <= '0;
+      end
+      write_pointer <= 2'd0;
+      read_pointer  <= 2'd0;
+      count         <= 3'd0;
+    end else begin
+      if (push) begin
+        entry[write_pointer] <= {push_last, push_data};
+        write_pointer        <= write_pointer + 2'd1;
+      end
+      if (pop) begin
+        read_pointer <= read_pointer + 2'd1;
+      end
+      count <= count + {2'b00, push} - {2'b00, pop};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      m_dec_tvalid <= 1'b0;
+      m_dec_tdata  <= '0;
+      m_dec_tlast  <= 1'b0;
+    end else if (pop) begin
+      m_dec_tvalid <= 1'b1;
+      m_dec_tdata  <= entry[read_pointer][31:0];
+      m_dec_tlast  <= entry[read_pointer][32];
+    end else if (m_dec_tready) begin
+      m_dec_tvalid <= 1'b0;
+    end
+  end
+
+`ifndef SYNTHESIS
+  always @(posedge clk) begin
+    assert (!(push && count == 3'd4 && !pop))
+      else $error("decoded beat pushed into a full queue");
+  end
+`endif
+
+endmodule
