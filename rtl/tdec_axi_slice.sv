@@ -79,4 +79,102 @@ module tdec_axi_slice (
   output logic        m_rready
 );
 
+  // channels in packing order: aw, w, b, ar, r
+  localparam int CHANNELS = 5;
+  localparam int WIDTH [CHANNELS] = '{61, 73, 6, 61, 71};
+  localparam int OFFSET [CHANNELS] = '{0, 61, 134, 140, 201};
+  localparam int TOTAL = 272;
+
+  logic [CHANNELS-1:0] in_valid;
+  logic [CHANNELS-1:0] in_ready;
+  logic [CHANNELS-1:0] out_valid;
+  logic [CHANNELS-1:0] out_ready;
+  logic [TOTAL-1:0]    in_payload;
+  logic [TOTAL-1:0]    out_payload;
+
+  // west to east: aw, w, ar
+  assign in_valid[0] = s_awvalid;
+  assign in_valid[1] = s_wvalid;
+  assign in_valid[3] = s_arvalid;
+  assign out_ready[0] = m_awready;
+  assign out_ready[1] = m_wready;
+  assign out_ready[3] = m_arready;
+  assign s_awready = in_ready[0];
+  assign s_wready = in_ready[1];
+  assign s_arready = in_ready[3];
+  assign m_awvalid = out_valid[0];
+  assign m_wvalid = out_valid[1];
+  assign m_arvalid = out_valid[3];
+
+  // east to west: b, r
+  assign in_valid[2] = m_bvalid;
+  assign in_valid[4] = m_rvalid;
+  assign out_ready[2] = s_bready;
+  assign out_ready[4] = s_rready;
+  assign m_bready = in_ready[2];
+  assign m_rready = in_ready[4];
+  assign s_bvalid = out_valid[2];
+  assign s_rvalid = out_valid[4];
+
+  assign in_payload[60:0] = {s_awid, s_awaddr, s_awlen, s_awsize, s_awburst, s_awlock, s_awcache, s_awprot, s_awqos};
+  assign in_payload[133:61] = {s_wdata, s_wstrb, s_wlast};
+  assign in_payload[139:134] = {m_bid, m_bresp};
+  assign in_payload[200:140] = {s_arid, s_araddr, s_arlen, s_arsize, s_arburst, s_arlock, s_arcache, s_arprot, s_arqos};
+  assign in_payload[271:201] = {m_rid, m_rdata, m_rresp, m_rlast};
+
+  assign {m_awid, m_awaddr, m_awlen, m_awsize, m_awburst, m_awlock, m_awcache, m_awprot, m_awqos} = out_payload[60:0];
+  assign {m_wdata, m_wstrb, m_wlast} = out_payload[133:61];
+  assign {s_bid, s_bresp} = out_payload[139:134];
+  assign {m_arid, m_araddr, m_arlen, m_arsize, m_arburst, m_arlock, m_arcache, m_arprot, m_arqos} = out_payload[200:140];
+  assign {s_rid, s_rdata, s_rresp, s_rlast} = out_payload[271:201];
+
+  // one output register and one skid register per channel
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
+    localparam int LSB = OFFSET[c];
+    localparam int BITS = WIDTH[c];
+
+    logic [BITS-1:0] in_data;
+    logic [BITS-1:0] out_data;
+    logic            out_full;
+    logic [BITS-1:0] skid_data;
+    logic            skid_full;
+    logic            ready;
+    logic            accept;
+    logic            advance;
+    logic            skid_full_next;
+
+    assign in_data = in_payload[LSB +: BITS];
+    assign accept = in_valid[c] & ready;
+    assign advance = !out_full | out_ready[c];
+    assign skid_full_next = !advance & (skid_full | accept);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        out_data <= '0;
+        out_full <= 1'b0;
+        skid_data <= '0;
+        skid_full <= 1'b0;
+        ready <= 1'b0;
+      end else begin
+        if (advance) begin
+          if (skid_full) begin
+            out_data <= skid_data;
+          end else if (accept) begin
+            out_data <= in_data;
+          end
+          out_full <= skid_full | accept;
+        end
+        if (!advance && accept) begin
+          skid_data <= in_data;
+        end
+        skid_full <= skid_full_next;
+        ready <= !skid_full_next;
+      end
+    end
+
+    assign in_ready[c] = ready;
+    assign out_valid[c] = out_full;
+    assign out_payload[LSB +: BITS] = out_data;
+  end
+
 endmodule

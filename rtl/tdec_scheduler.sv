@@ -93,4 +93,429 @@ module tdec_scheduler #(
   output logic [9:0]          st_half_iter
 );
 
+  localparam logic [1:0] CMD_START = 2'd1;
+  localparam logic [1:0] CMD_STOP = 2'd2;
+  localparam logic [1:0] CMD_CHECKPOINT = 2'd3;
+
+  typedef enum logic [3:0] {
+    IDLE,
+    SETUP,
+    DERIVE,
+    CLEAR,
+    CANCEL,
+    COMBINE,
+    DRAIN,
+    COPY,
+    NEXT_HALF,
+    HALF,
+    LAST_CRC
+  } state_t;
+
+  state_t      state;
+  state_t      state_next;
+
+  logic        code2_next;
+  logic        blk_start_next;
+  logic        blk_stop_next;
+  logic        ckpt_arm_next;
+  logic        cfg_load_next;
+  logic        hi_start_next;
+  logic        hi_abort_next;
+  logic        hi_end_next;
+  logic        new_copy_next;
+  logic        crc_start_next;
+  logic        out_start_next;
+  logic        stop_req_next;
+  logic        pass_next;
+  logic        fail_next;
+  logic        ckpt_pending;
+  logic        ckpt_pending_next;
+
+  logic [3:0]  limit;
+  logic [3:0]  iterations;
+  logic        crc_pending;
+  logic        crc_valid;
+
+  logic        start_cmd;
+  logic        stop_cmd;
+  logic        ckpt_cmd;
+  logic        units_idle;
+  logic        decoding;
+  logic        decoding_next;
+  logic        in_flight;
+  logic        crc_result;
+  logic        passed;
+  logic        spent;
+  logic        half_ready;
+  logic        accept_start;
+  logic        abandon;
+  logic        iteration_done;
+  logic        empty_copy;
+  logic        full_copy;
+  logic        clear_phase;
+  logic        half_running;
+  logic [3:0]  wake;
+
+  assign start_cmd = cmd_valid & (cmd_code == CMD_START);
+  assign stop_cmd = cmd_valid & (cmd_code == CMD_STOP);
+  assign ckpt_cmd = cmd_valid & (cmd_code == CMD_CHECKPOINT);
+
+  assign units_idle = !xbar_busy & !(|eng_busy);
+  assign decoding = (state == NEXT_HALF) | (state == HALF) | (state == LAST_CRC);
+  assign decoding_next = (state_next == NEXT_HALF) | (state_next == HALF) | (state_next == LAST_CRC);
+  assign in_flight = (state == HALF) & !hi_done;
+  assign crc_result = crc_done & crc_valid;
+  assign passed = decoding & crc_result & crc_pass;
+  assign spent = (state == LAST_CRC) & crc_result & !crc_pass;
+
+  // code 2 rewrites the hard decisions, so it waits for the CRC and the output stream
+  assign half_ready = units_idle & cfg_ready & !(code2 & (out_busy | crc_pending));
+
+  // block state machine
+  always_comb begin
+    state_next = state;
+    code2_next = code2;
+    blk_start_next = 1'b0;
+    blk_stop_next = 1'b0;
+    ckpt_arm_next = 1'b0;
+    cfg_load_next = 1'b0;
+    hi_start_next = 1'b0;
+    hi_abort_next = 1'b0;
+    hi_end_next = 1'b0;
+    new_copy_next = 1'b0;
+    crc_start_next = 1'b0;
+    out_start_next = 1'b0;
+    stop_req_next = stop_req & !stop_cmd;
+    pass_next = status_pass;
+    fail_next = status_fail;
+    ckpt_pending_next = ckpt_pending;
+    accept_start = 1'b0;
+    abandon = 1'b0;
+    iteration_done = 1'b0;
+    empty_copy = 1'b0;
+    full_copy = 1'b0;
+
+    if (stop_cmd && (state != IDLE)) begin
+      ckpt_pending_next = 1'b0;
+      code2_next = 1'b0;
+      case (state)
+        SETUP, DERIVE: begin
+          state_next = IDLE;
+        end
+        // a stop during the clear waits for the clear to end
+        CLEAR, CANCEL: begin
+          state_next = CANCEL;
+        end
+        default: begin
+          blk_stop_next = 1'b1;
+          hi_abort_next = in_flight;
+          state_next = IDLE;
+        end
+      endcase
+    end else if (start_cmd && (state == IDLE)) begin
+      accept_start = 1'b1;
+      stop_req_next = 1'b0;
+      pass_next = 1'b0;
+      fail_next = 1'b0;
+      ckpt_pending_next = 1'b0;
+      code2_next = 1'b0;
+      state_next = SETUP;
+    end else if (passed) begin
+      blk_stop_next = 1'b1;
+      out_start_next = 1'b1;
+      hi_abort_next = in_flight;
+      stop_req_next = 1'b1;
+      pass_next = 1'b1;
+      code2_next = 1'b0;
+      state_next = IDLE;
+    end else if (decoding && snapshot && !spent) begin
+      abandon = 1'b1;
+      hi_abort_next = in_flight;
+      fail_next = 1'b0;
+      code2_next = 1'b0;
+      state_next = DRAIN;
+    end else if (spent) begin
+      fail_next = !snapshot;
+      code2_next = 1'b0;
+      state_next = snapshot ? DRAIN : COMBINE;
+    end else begin
+      case (state)
+        SETUP: begin
+          state_next = DERIVE;
+        end
+        // after a pass the combiner may take a few cycles to stop
+        DERIVE: begin
+          if (!comb_active && !comb_clearing) begin
+            blk_start_next = 1'b1;
+            cfg_load_next = 1'b1;
+            state_next = CLEAR;
+          end
+        end
+        CLEAR: begin
+          if (comb_active) begin
+            ckpt_arm_next = ckpt_pending;
+            ckpt_pending_next = 1'b0;
+            state_next = COMBINE;
+          end
+        end
+        CANCEL: begin
+          if (comb_active) begin
+            blk_stop_next = 1'b1;
+            state_next = IDLE;
+          end
+        end
+        COMBINE: begin
+          if (snapshot) begin
+            fail_next = 1'b0;
+            state_next = DRAIN;
+          end
+        end
+        // the grant waits for the aborted half-iteration to drain
+        DRAIN: begin
+          if (units_idle) begin
+            state_next = COPY;
+          end
+        end
+        COPY: begin
+          if (copy_done) begin
+            if (copy_nonzero) begin
+              full_copy = 1'b1;
+              new_copy_next = 1'b1;
+              code2_next = 1'b0;
+              state_next = NEXT_HALF;
+            end else begin
+              empty_copy = 1'b1;
+              state_next = COMBINE;
+            end
+          end
+        end
+        NEXT_HALF: begin
+          if (half_ready) begin
+            hi_start_next = 1'b1;
+            state_next = HALF;
+          end
+        end
+        HALF: begin
+          if (hi_done) begin
+            hi_end_next = 1'b1;
+            if (code2) begin
+              iteration_done = 1'b1;
+              crc_start_next = 1'b1;
+              code2_next = 1'b0;
+              state_next = (iterations + 4'd1 >= limit) ? LAST_CRC : NEXT_HALF;
+            end else begin
+              code2_next = 1'b1;
+              state_next = NEXT_HALF;
+            end
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+
+    // checkpoints reach the combiner once it combines
+    if (ckpt_cmd) begin
+      case (state_next)
+        IDLE, CANCEL: begin
+        end
+        SETUP, DERIVE, CLEAR: begin
+          ckpt_pending_next = 1'b1;
+        end
+        default: begin
+          ckpt_arm_next = 1'b1;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      code2 <= 1'b0;
+      blk_start <= 1'b0;
+      blk_stop <= 1'b0;
+      ckpt_arm <= 1'b0;
+      cfg_load <= 1'b0;
+      hi_start <= 1'b0;
+      hi_abort <= 1'b0;
+      hi_end <= 1'b0;
+      new_copy <= 1'b0;
+      crc_start <= 1'b0;
+      out_start <= 1'b0;
+      bank_grant <= 1'b0;
+      stop_req <= 1'b0;
+      status_active <= 1'b0;
+      status_busy <= 1'b0;
+      status_pass <= 1'b0;
+      status_fail <= 1'b0;
+      st_copying <= 1'b0;
+      st_decoding <= 1'b0;
+      ckpt_pending <= 1'b0;
+    end else begin
+      state <= state_next;
+      code2 <= code2_next;
+      blk_start <= blk_start_next;
+      blk_stop <= blk_stop_next;
+      ckpt_arm <= ckpt_arm_next;
+      cfg_load <= cfg_load_next;
+      hi_start <= hi_start_next;
+      hi_abort <= hi_abort_next;
+      hi_end <= hi_end_next;
+      new_copy <= new_copy_next;
+      crc_start <= crc_start_next;
+      out_start <= out_start_next;
+      bank_grant <= (state_next == COPY);
+      stop_req <= stop_req_next;
+      status_active <= (state_next != IDLE) & (state_next != SETUP) & (state_next != DERIVE) & (state_next != CLEAR) & (state_next != CANCEL);
+      status_busy <= (state_next == DRAIN) | (state_next == COPY) | decoding_next;
+      status_pass <= pass_next;
+      status_fail <= fail_next;
+      st_copying <= (state_next == DRAIN) | (state_next == COPY);
+      st_decoding <= decoding_next;
+      ckpt_pending <= ckpt_pending_next;
+    end
+  end
+
+  // configuration captured at START and derived before blk_start
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_k <= '0;
+      cfg_f1 <= '0;
+      cfg_f2 <= '0;
+      cfg_e <= '0;
+      limit <= 4'd1;
+      cfg_b <= '0;
+      cfg_s <= '0;
+      cfg_r <= '0;
+      cfg_w <= '0;
+      cfg_kpi <= '0;
+      cfg_ncb <= '0;
+      cfg_k0 <= '0;
+      cfg_nd <= '0;
+    end else begin
+      if (accept_start) begin
+        cfg_k <= cmd_k;
+        cfg_f1 <= cmd_f1;
+        cfg_f2 <= cmd_f2;
+        cfg_e <= cmd_e;
+        if (cmd_iter > 4'd8) begin
+          limit <= 4'd8;
+        end else begin
+          limit <= cmd_iter;
+        end
+      end
+      if (state == SETUP) begin
+        cfg_b <= cfg_k[11:3];
+        cfg_s <= cfg_k[11:2];
+        cfg_r <= 7'((cfg_k + 12'd35) >> 5);
+      end
+      if (state == DERIVE) begin
+        cfg_w <= 6'((cfg_s + 10'd15) >> 4);
+        cfg_kpi <= {cfg_r, 5'd0};
+        cfg_ncb <= {cfg_r, 6'd0} + {1'b0, cfg_r, 5'd0};
+        cfg_k0 <= {cfg_r, 1'b0};
+        cfg_nd <= 5'({cfg_r, 5'd0} - cfg_k - 12'd4);
+      end
+    end
+  end
+
+  // decode bookkeeping
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      iterations <= '0;
+      crc_pending <= 1'b0;
+      crc_valid <= 1'b0;
+      ckpt_beats <= '0;
+      st_late <= 1'b0;
+      st_empty <= 1'b0;
+      st_refused <= 1'b0;
+      st_snapshot <= '0;
+      st_abandoned <= '0;
+      st_empties <= '0;
+      st_crc <= '0;
+      st_half_iter <= '0;
+    end else begin
+      if (ckpt_cmd) begin
+        ckpt_beats <= cmd_ckpt;
+      end
+
+      if (crc_start_next) begin
+        crc_pending <= 1'b1;
+      end else if (crc_done) begin
+        crc_pending <= 1'b0;
+      end
+      // a result that arrives after its decode has ended is ignored
+      if (crc_start_next) begin
+        crc_valid <= 1'b1;
+      end else if (!decoding_next) begin
+        crc_valid <= 1'b0;
+      end
+      if (crc_result) begin
+        st_crc <= crc_remainder;
+      end
+
+      if (snapshot) begin
+        st_snapshot <= snapshot_beats;
+        st_late <= snapshot_late;
+      end
+
+      if (full_copy) begin
+        iterations <= '0;
+        st_empty <= 1'b0;
+      end else if (iteration_done) begin
+        iterations <= iterations + 4'd1;
+      end
+      if (empty_copy) begin
+        st_empty <= 1'b1;
+        if (st_empties != 8'hFF) begin
+          st_empties <= st_empties + 8'd1;
+        end
+      end
+      if (abandon && (st_abandoned != 8'hFF)) begin
+        st_abandoned <= st_abandoned + 8'd1;
+      end
+      if (hi_done && (hi_cycles > st_half_iter)) begin
+        st_half_iter <= hi_cycles;
+      end
+
+      if (start_cmd) begin
+        st_refused <= !accept_start;
+      end
+      if (accept_start) begin
+        iterations <= '0;
+        st_abandoned <= '0;
+        st_empties <= '0;
+        st_half_iter <= '0;
+      end
+    end
+  end
+
+  assign st_iterations = iterations;
+  assign st_streaming = out_busy;
+  assign st_beats = comb_beats;
+  assign st_discarded = comb_discarded;
+
+  // every unit is clocked for four cycles after reset to reach its idle state
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wake <= '1;
+    end else begin
+      wake <= {wake[2:0], 1'b0};
+    end
+  end
+
+  // clock enables
+  assign clear_phase = (state == CLEAR) | (state == CANCEL);
+  assign half_running = (state == HALF);
+
+  // The grant, the running half-iteration and the pending CRC keep a unit's
+  // clock on in the cycle of its result pulse, which may fall with busy. The
+  // crossbar prepares its constants during the clear, which outlasts them.
+  assign en_comb = comb_busy | s_soft_tvalid | blk_start | blk_stop | ckpt_arm | wake[3];
+  assign en_load = copy_busy | snapshot | blk_start | comb_clearing | blk_stop | bank_grant | wake[3];
+  assign en_xbar = xbar_busy | cfg_load | hi_start | hi_abort | half_running | clear_phase | wake[3];
+  assign en_eng = eng_busy | {ENGINES{new_copy | hi_start | hi_abort | hi_end | wake[3]}};
+  assign en_es = es_busy | out_busy | crc_start | crc_pending | out_start | (half_running & code2) | hi_abort | wake[3];
+
 endmodule

@@ -1,0 +1,440 @@
+module tdec_loader_setup (
+  input  logic             clk,
+  input  logic             rst_n,
+
+  input  logic             start,
+  input  logic [8:0]       cfg_b,
+  input  logic [4:0]       cfg_nd,
+  input  logic [11:0]      cfg_f1,
+  input  logic [11:0]      cfg_f2,
+
+  output logic [11:0]      block_g     [5],
+  output logic [11:0]      block_delta,
+  output logic [11:0]      block_d2,
+  output logic [11:0]      block_2d2,
+  output logic [11:0]      block_3d2,
+  output logic [11:0]      block_6d2,
+  output logic [11:0]      block_4d2,
+  output logic [11:0]      block_8d2,
+  output logic [11:0]      block_12d2,
+  output logic [11:0]      block_16d2,
+  output logic [11:0]      block_32d2,
+  output logic [11:0]      block_48d2,
+  output logic [11:0]      block_64d2,
+  output logic [11:0]      block_96d2,
+  output logic [11:0]      block_256d2,
+  output logic [11:0]      block_x16,
+  output logic [11:0]      block_step  [6],
+  output logic [11:0]      block_x     [5],
+  output logic [32*12-1:0] table_q
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    CONVERT,
+    PROGRAM,
+    TABLE_DOWN,
+    TABLE_UP
+  } phase_t;
+
+  typedef enum logic [2:0] {
+    NOP,
+    LOAD,
+    ADD,
+    SUB,
+    DOUBLE,
+    NEGATE
+  } op_t;
+
+  typedef enum logic [4:0] {
+    S_ONE, S_F1, S_F2, S_G, S_G2, S_G4, S_G8, S_G16,
+    S_D2, S_2D2, S_16D2, S_32D2, S_X1, S_X2, S_ACC
+  } source_t;
+
+  typedef enum logic [4:0] {
+    D_NONE, D_G, D_G2, D_G4, D_G8, D_G16, D_D2, D_2D2, D_3D2, D_6D2,
+    D_12D2, D_4D2, D_8D2, D_16D2, D_H8, D_H20, D_H26, D_H29, D_H31,
+    D_DELTA, D_X1, D_X2, D_X3, D_X4, D_STEP0, D_STEP2,
+    D_32D2, D_48D2, D_96D2, D_64D2, D_256D2, D_X16
+  } dest_t;
+
+  localparam logic [11:0] ONE = 12'd1;
+
+  phase_t      phase;
+  phase_t      phase_copy;
+  logic [5:0]  pc;
+  logic [4:0]  bit_index;
+  logic        bit_half;
+  logic [8:0]  depth;
+  logic [11:0] acc;
+  logic [11:0] f1_mixed;
+  logic [11:0] f2_mixed;
+  logic [11:0] q;
+  logic [11:0] q_copy;
+  logic [4:0]  table_index;
+  logic [11:0] g;
+  logic [11:0] f2_double;
+  logic [11:0] table_r        [32];
+  logic        convert_second;
+
+  // one program step: operation, operand, destination
+  typedef struct packed {
+    op_t     op;
+    source_t src;
+    dest_t   dst;
+  } step_t;
+
+  step_t   step;
+  op_t     op;
+  source_t src;
+  dest_t   dst;
+
+  assign op  = step.op;
+  assign src = step.src;
+  assign dst = step.dst;
+
+  // the program forms G = 64 f2 with its doublings, D2 = 2048 f2 with its multiples, the column
+  // steps 64 f2 d, delta_a = 32 f1 + G (17 - N_D), the row offsets 32 t and at last f1 + f2 and 2 f2
+  always_comb begin
+    case (pc)
+      6'd0:  step = '{LOAD, S_F2, D_NONE};
+      6'd1:  step = '{DOUBLE, S_ACC, D_NONE};
+      6'd2:  step = '{DOUBLE, S_ACC, D_NONE};
+      6'd3:  step = '{DOUBLE, S_ACC, D_NONE};
+      6'd4:  step = '{DOUBLE, S_ACC, D_NONE};
+      6'd5:  step = '{DOUBLE, S_ACC, D_NONE};
+      6'd6:  step = '{DOUBLE, S_ACC, D_G};
+      6'd7:  step = '{DOUBLE, S_ACC, D_G2};
+      6'd8:  step = '{DOUBLE, S_ACC, D_G4};
+      6'd9:  step = '{DOUBLE, S_ACC, D_G8};
+      6'd10: step = '{DOUBLE, S_ACC, D_G16};
+      6'd11: step = '{DOUBLE, S_ACC, D_D2};
+      6'd12: step = '{ADD, S_D2, D_2D2};
+      6'd13: step = '{ADD, S_D2, D_3D2};
+      6'd14: step = '{DOUBLE, S_ACC, D_6D2};
+      6'd15: step = '{DOUBLE, S_ACC, D_12D2};
+      6'd16: step = '{LOAD, S_2D2, D_NONE};
+      6'd17: step = '{DOUBLE, S_ACC, D_4D2};
+      6'd18: step = '{DOUBLE, S_ACC, D_8D2};
+      6'd19: step = '{DOUBLE, S_ACC, D_16D2};
+      6'd20: step = '{DOUBLE, S_ACC, D_32D2};
+      6'd21: step = '{ADD, S_16D2, D_48D2};
+      6'd22: step = '{DOUBLE, S_ACC, D_96D2};
+      6'd23: step = '{LOAD, S_32D2, D_NONE};
+      6'd24: step = '{DOUBLE, S_ACC, D_64D2};
+      6'd25: step = '{DOUBLE, S_ACC, D_NONE};
+      6'd26: step = '{DOUBLE, S_ACC, D_256D2};
+      6'd27: step = '{NEGATE, S_G8, D_H8};
+      6'd28: step = '{NEGATE, S_G16, D_NONE};
+      6'd29: step = '{SUB, S_G4, D_H20};
+      6'd30: step = '{NEGATE, S_G16, D_NONE};
+      6'd31: step = '{SUB, S_G8, D_NONE};
+      6'd32: step = '{SUB, S_G2, D_H26};
+      6'd33: step = '{SUB, S_G2, D_NONE};
+      6'd34: step = '{SUB, S_G, D_H29};
+      6'd35: step = '{LOAD, S_G, D_NONE};
+      6'd36: step = '{SUB, S_D2, D_H31};
+      6'd37: step = '{LOAD, S_F1, D_NONE};
+      6'd38: step = '{DOUBLE, S_ACC, D_NONE};
+      6'd39: step = '{DOUBLE, S_ACC, D_NONE};
+      6'd40: step = '{DOUBLE, S_ACC, D_NONE};
+      6'd41: step = '{DOUBLE, S_ACC, D_NONE};
+      6'd42: step = '{DOUBLE, S_ACC, D_NONE};
+      6'd43: step = '{ADD, S_G16, D_NONE};
+      6'd44: step = '{ADD, S_G, D_NONE};
+      6'd45: step = '{SUB, S_G4, D_NONE};
+      6'd46: step = '{cfg_nd[3] ? SUB : NOP, S_G8, D_NONE};
+      6'd47: step = '{cfg_nd[4] ? SUB : NOP, S_G16, D_DELTA};
+      6'd48: step = '{LOAD, S_ONE, D_NONE};
+      6'd49: step = '{DOUBLE, S_ACC, D_NONE};
+      6'd50: step = '{DOUBLE, S_ACC, D_NONE};
+      6'd51: step = '{DOUBLE, S_ACC, D_NONE};
+      6'd52: step = '{DOUBLE, S_ACC, D_NONE};
+      6'd53: step = '{DOUBLE, S_ACC, D_X1};
+      6'd54: step = '{ADD, S_X1, D_X2};
+      6'd55: step = '{ADD, S_X1, D_X3};
+      6'd56: step = '{LOAD, S_X2, D_NONE};
+      6'd57: step = '{DOUBLE, S_ACC, D_X4};
+      6'd58: step = '{DOUBLE, S_ACC, D_NONE};
+      6'd59: step = '{DOUBLE, S_ACC, D_X16};
+      6'd60: step = '{LOAD, S_F1, D_NONE};
+      6'd61: step = '{ADD, S_F2, D_STEP0};
+      6'd62: step = '{LOAD, S_F2, D_NONE};
+      6'd63: step = '{DOUBLE, S_ACC, D_STEP2};
+      default: step = '{NOP, S_ACC, D_NONE};
+    endcase
+  end
+
+  localparam logic [5:0] LAST_STEP = 6'd63;
+
+  logic [11:0] operand;
+
+  always_comb begin
+    case (src)
+      S_ONE:   operand = ONE;
+      S_F1:    operand = f1_mixed;
+      S_F2:    operand = f2_mixed;
+      S_G:     operand = block_g[0];
+      S_G2:    operand = block_g[1];
+      S_G4:    operand = block_g[2];
+      S_G8:    operand = block_g[3];
+      S_G16:   operand = block_g[4];
+      S_D2:    operand = block_d2;
+      S_2D2:   operand = block_2d2;
+      S_16D2:  operand = block_16d2;
+      S_32D2:  operand = block_32d2;
+      S_X1:    operand = block_x[1];
+      S_X2:    operand = block_x[2];
+      default: operand = acc;
+    endcase
+  end
+
+  // one adder and one subtractor shared by every phase
+  logic [11:0] add_a;
+  logic [11:0] add_b;
+  logic [11:0] add_y;
+  logic [11:0] sub_a;
+  logic [11:0] sub_b;
+  logic [11:0] sub_y;
+
+  always_comb begin
+    add_a = acc;
+    add_b = operand;
+    sub_a = acc;
+    sub_b = operand;
+    case (phase_copy)
+      CONVERT: begin
+        add_a = acc;
+        add_b = bit_half ? ONE : acc;
+      end
+      PROGRAM: begin
+        if (op == DOUBLE) begin
+          add_b = acc;
+        end
+        if (op == NEGATE) begin
+          sub_a = '0;
+        end
+      end
+      TABLE_DOWN: begin
+        sub_a = bit_half ? q : g;
+        sub_b = bit_half ? g : f2_double;
+      end
+      TABLE_UP: begin
+        add_a = bit_half ? g : q;
+        add_b = bit_half ? f2_double : g;
+      end
+      default: ;
+    endcase
+  end
+
+  tdec_loader_modadd #(.SUBTRACT(1'b0)) u_add (
+    .depth (depth),
+    .a     (add_a),
+    .b     (add_b),
+    .y     (add_y)
+  );
+
+  tdec_loader_modadd #(.SUBTRACT(1'b1)) u_sub (
+    .depth (depth),
+    .a     (sub_a),
+    .b     (sub_b),
+    .y     (sub_y)
+  );
+
+  logic [11:0] result;
+
+  always_comb begin
+    case (op)
+      LOAD:           result = operand;
+      ADD, DOUBLE:    result = add_y;
+      SUB, NEGATE:    result = sub_y;
+      default:        result = acc;
+    endcase
+  end
+
+  logic [11:0] convert_value;
+  assign convert_value = convert_second ? cfg_f2 : cfg_f1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase          <= IDLE;
+      phase_copy     <= IDLE;
+      pc             <= '0;
+      bit_index      <= '0;
+      bit_half       <= 1'b0;
+      convert_second <= 1'b0;
+      depth          <= '0;
+      acc            <= '0;
+      f1_mixed       <= '0;
+      f2_mixed       <= '0;
+      q              <= '0;
+      q_copy         <= '0;
+      table_index    <= '0;
+      g              <= '0;
+      f2_double      <= '0;
+      block_delta    <= '0;
+      block_d2       <= '0;
+      block_2d2      <= '0;
+      block_3d2      <= '0;
+      block_6d2      <= '0;
+      block_4d2      <= '0;
+      block_8d2      <= '0;
+      block_12d2     <= '0;
+      block_16d2     <= '0;
+      block_32d2     <= '0;
+      block_48d2     <= '0;
+      block_64d2     <= '0;
+      block_96d2     <= '0;
+      block_256d2    <= '0;
+      block_x16      <= '0;
+      for (int i = 0; i < 5; i++) begin
+        block_g[i] <= '0;
+      end
+      for (int i = 1; i < 5; i++) begin
+        block_x[i] <= '0;
+      end
+      for (int i = 0; i < 6; i++) begin
+        block_step[i] <= '0;
+      end
+      for (int i = 0; i < 32; i++) begin
+        table_r[i] <= '0;
+      end
+    end else if (start) begin
+      phase          <= CONVERT;
+      phase_copy     <= CONVERT;
+      depth          <= cfg_b;
+      acc            <= '0;
+      bit_index      <= 5'd11;
+      bit_half       <= 1'b0;
+      convert_second <= 1'b0;
+    end else begin
+      case (phase)
+        // plain value to {bank, offset}, most significant bit first
+        CONVERT: begin
+          acc <= add_y;
+          if (!bit_half && convert_value[bit_index[3:0]]) begin
+            bit_half <= 1'b1;
+          end else begin
+            bit_half <= 1'b0;
+            if (bit_index == 5'd0) begin
+              acc       <= '0;
+              bit_index <= 5'd11;
+              if (!convert_second) begin
+                f1_mixed       <= add_y;
+                convert_second <= 1'b1;
+              end else begin
+                f2_mixed   <= add_y;
+                phase      <= PROGRAM;
+                phase_copy <= PROGRAM;
+                pc         <= '0;
+              end
+            end else begin
+              bit_index <= bit_index - 5'd1;
+            end
+          end
+        end
+
+        PROGRAM: begin
+          acc <= result;
+          pc  <= pc + 6'd1;
+          case (dst)
+            D_G:     block_g[0] <= result;
+            D_G2:    block_g[1] <= result;
+            D_G4:    block_g[2] <= result;
+            D_G8:    block_g[3] <= result;
+            D_G16: begin
+              block_g[4]    <= result;
+              block_step[0] <= result;
+            end
+            D_D2:    block_d2      <= result;
+            D_2D2:   block_2d2     <= result;
+            D_3D2:   block_3d2     <= result;
+            D_6D2:   block_6d2     <= result;
+            D_12D2:  block_12d2    <= result;
+            D_4D2:   block_4d2     <= result;
+            D_8D2:   block_8d2     <= result;
+            D_16D2:  block_16d2    <= result;
+            D_H8:    block_step[1] <= result;
+            D_H20:   block_step[2] <= result;
+            D_H26:   block_step[3] <= result;
+            D_H29:   block_step[4] <= result;
+            D_H31:   block_step[5] <= result;
+            D_DELTA: block_delta   <= result;
+            D_X1:    block_x[1]    <= result;
+            D_X2:    block_x[2]    <= result;
+            D_X3:    block_x[3]    <= result;
+            D_X4:    block_x[4]    <= result;
+            D_32D2:  block_32d2    <= result;
+            D_48D2:  block_48d2    <= result;
+            D_96D2:  block_96d2    <= result;
+            D_64D2:  block_64d2    <= result;
+            D_256D2: block_256d2   <= result;
+            D_X16:   block_x16     <= result;
+            D_STEP0: g             <= result;
+            D_STEP2: f2_double     <= result;
+            default: ;
+          endcase
+          if (pc == LAST_STEP) begin
+            phase       <= (cfg_nd > 5'd1) ? TABLE_DOWN : TABLE_UP;
+            phase_copy  <= (cfg_nd > 5'd1) ? TABLE_DOWN : TABLE_UP;
+            pc          <= '0;
+            q           <= '0;
+            q_copy      <= '0;
+            table_index <= '0;
+            bit_index   <= cfg_nd - 5'd1;
+            bit_half    <= 1'b0;
+          end
+        end
+
+        // QPP(m + 1 - N_D) for m = 0 to 31, reached by walking down from QPP(0) and back up
+        TABLE_DOWN: begin
+          bit_half <= ~bit_half;
+          if (!bit_half) begin
+            g <= sub_y;
+          end else begin
+            q         <= sub_y;
+            q_copy    <= sub_y;
+            bit_index <= bit_index - 5'd1;
+            if (bit_index == 5'd1) begin
+              phase      <= TABLE_UP;
+              phase_copy <= TABLE_UP;
+            end
+          end
+        end
+
+        TABLE_UP: begin
+          if (!bit_half) begin
+            if (table_index[4]) begin
+              table_r[table_index] <= q_copy;
+            end else begin
+              table_r[table_index] <= q;
+            end
+            table_index <= table_index + 5'd1;
+            q           <= add_y;
+            q_copy      <= add_y;
+            bit_half    <= 1'b1;
+          end else begin
+            g        <= add_y;
+            bit_half <= 1'b0;
+            pc       <= pc + 6'd1;
+            if (pc == 6'd31) begin
+              phase      <= IDLE;
+              phase_copy <= IDLE;
+            end
+          end
+        end
+
+        default: ;
+      endcase
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      table_q[12*i +: 12] = table_r[i];
+    end
+  end
+
+  assign block_x[0] = '0;
+
+endmodule
