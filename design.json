@@ -104,7 +104,7 @@
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "flow/config.tcl",
+    "config": "flow/config.mk",
     "sdc": [
       "constraints/tdec_func.sdc"
     ]

@@ -333,9 +333,10 @@ behind it is in reset.
   ``m_dec_tvalid``, ``stop_req`` and every status port are 0 during the reset
   and after it until the core acts again. The APB configuration registers
   keep their values. A command written while the core is in reset ends with
-  ``apb_pslverr``. A command whose request reaches the core during or just
-  after its reset is acknowledged without being executed and reported as
-  STATUS.command_aborted, so the handshake always completes. After the
+  ``apb_pslverr``. A command whose handshake a core reset interrupts is
+  acknowledged after the reset and reported as STATUS.command_aborted,
+  whether or not the core had begun it, so the handshake always completes and
+  software issues the command again. After the
   release ``s_soft_tready`` rises within 4 cycles, and beats are discarded as
   with no block active.
 

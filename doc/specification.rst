@@ -262,9 +262,11 @@ and port B at most one write in any cycle. A half-iteration starts only after
 the last write of the one before, so a read and a write never meet on one
 address in one cycle. The testbench asserts both rules.
 
-A half-iteration takes (W + 3) x 16 cycles plus the pipeline, 698 cycles at
-K = 2,560 against a bound of K/4 + 80 = 720, counted from the first bank read
-to the last bank write.
+A half-iteration takes (W + 3) x 16 cycles plus the pipeline: 699 cycles at
+K = 2,560 against the bound of K/4 + 80 = 720, counting both the cycle of the
+first bank read and that of the last bank write. The read path takes 3 cycles
+from the address register to the engine input, the engine 6 cycles beyond
+its slot schedule, and the write path 3 cycles to the SRAM write.
 
 Early stop
 ----------

@@ -596,7 +596,8 @@ module tdec_tb;
     ready_fell = 0;
   end
 
-  always @(posedge clk) begin
+  // sampled at the falling edge, because rst_n is moved at rising edges and asserts asynchronously
+  always @(negedge clk) begin
     if (!rst_n) begin
       if (!reset_reported && (s_soft_tready || m_dec_tvalid || stop_req || status_active
                               || status_busy || status_pass || status_fail)) begin
@@ -606,6 +607,9 @@ module tdec_tb;
     end else begin
       reset_reported = 0;
     end
+  end
+
+  always @(posedge clk) begin
     if (status_active && !s_soft_tready)
       ready_low_run++;
     else
@@ -1029,7 +1033,7 @@ module tdec_tb;
         arm_checkpoint(cp_beats[slot][index] * 5 / 7);
         wait_outcome(outcome);
         check_checkpoint(slot, index, outcome, 1, abandoned_low, abandoned_high);
-      end else if (opt_copy_arm == index - 1) begin
+      end else if (opt_copy_arm >= 0 && opt_copy_arm == index - 1) begin
         // armed while the copy of the previous checkpoint runs
         wait_outcome(outcome);
         check_checkpoint(slot, index, outcome, 0, abandoned_low, abandoned_high);
@@ -1390,6 +1394,7 @@ module tdec_tb;
       fail("checkpoint armed before STOP fired in the next block");
     arm_checkpoint(cp_beats[0][0]);
     soft_limit = case_n[0];
+    wait_beats(cp_beats[0][0]);
     wait_outcome(outcome);
     check_checkpoint(0, 0, outcome, 0, 0, 0);
     expect_decoded(0);
@@ -1556,6 +1561,7 @@ module tdec_tb;
       if (executed) begin
         // the block must run with the configuration held for the START
         soft_slot = 0;
+        soft_limit = 0;
         soft_index = 0;
         empty_count = 0;
         abandoned_count = 0;
