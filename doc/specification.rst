@@ -300,3 +300,190 @@ which ends the block with false bits. The model shows this with a single
 non-zero value in an empty buffer, and with a checkpoint at beat 1 of
 K = 40. Software must not set a checkpoint before a useful share of the first
 repetition has arrived; the design has no guard against it.
+
+Units
+-----
+
+======================  ============================  ========================================
+unit                    module                        function
+======================  ============================  ========================================
+soft combiner           ``tdec_combiner``             accepts beats, maps values to buffer
+                                                      positions, combines, checkpoint compare
+combining buffer        ``tdec_combine_buffer``       two 512x64 SRAMs, the clear and the
+                                                      arbiter between combiner and loader
+bank loader             ``tdec_loader``               copy into the banks, parity-2 addresses,
+                                                      tail metrics
+crossbar                ``tdec_crossbar``,            read and write address generators, engine
+                        ``tdec_qpp``                  to bank routing, hard-decision writes
+banks                   ``tdec_bank``                 one two-port 512x32 SRAM with its capture
+                                                      register and port-B selection
+SISO engines            ``tdec_engine`` (x4)          max-log-MAP with window 16 and training
+early-stop unit         ``tdec_early_stop``           hard-decision array, CRC-24A, decoded
+                                                      stream
+scheduler               ``tdec_scheduler``            block state, checkpoints, half-iterations,
+                                                      clock enables, status
+APB register file       ``tdec_apb_regs``             APB slave, command and status crossings
+pass-through            ``tdec_axi_slice`` (x2)       full register slices on five channels
+wrappers                ``tdec_sram_sp512x64``,       SRAM macros, clock gates, synchronizers
+                        ``tdec_sram_tp512x32``,
+                        ``tdec_clock_gate``,
+                        ``tdec_sync``,
+                        ``tdec_reset_sync``
+======================  ============================  ========================================
+
+The engine count ``NUM_ENGINES`` is 4. It sets the half-iteration time, and
+two engines would exceed the 720-cycle bound at K = 2,560.
+
+Memories
+--------
+
+==================  =================================  ===========================================
+instance            macro                              content
+==================  =================================  ===========================================
+``u_cbuf`` even,    RM_IHPSG13_1P_512x64_c2_bm_bist    buffer words 2n and 2n+1 at address n, eight
+odd                                                    8-bit values a word, 972 words at K = 2,560
+``u_bank0`` to      RM_IHPSG13_2P_512x32_c2_bm_bist    bank b holds steps b K/8 to (b+1) K/8 - 1 at
+``u_bank7``                                            addresses 0 to K/8 - 1; port A reads, port B
+                                                       writes with a byte mask
+==================  =================================  ===========================================
+
+Every SRAM output goes straight into a register beside the macro, because the
+clock-to-output is about 6.6 ns of the 7.8 ns period at the slow corner. The
+SRAM inputs have about 5 ns of setup margin, which pays for the hold buffers
+that the macros' hold times need (design review D10). DLY is tied high and the
+BIST inputs are tied inactive. In test mode every macro is disabled.
+
+Pipelines
+---------
+
+The bank read path runs from the address register in the crossbar through
+the per-bank select to port A of the SRAM, which reads at the next edge. The
+capture register in the bank takes the data at the edge after, and the
+per-engine 8:1 select feeds the engine input register one edge later, three
+cycles from the address register. A step that lies beyond the segment keeps
+its cycle but reads no SRAM.
+
+The engine takes 6 cycles beyond its slot schedule: input stage (A = Ls + La,
+B), one ACS step of each recursion with the store access and the
+normalisation, the 16 branch sums with the first max level, the group maxima
+and M(u), and Le with scaling, saturation and the hard decision.
+
+The write path registers the engine output in the crossbar, forms the write
+address and the one-hot bank select in the next stage and writes the SRAM and
+the hard-decision array at the edge after. The write addresses advance with
+each write in forward step order. The interleaved address of engine e is the
+walk of QPP(t) with its bank field rotated by 2 (e f1 mod 4), which holds for
+every even f2 of the table.
+
+Combining and copy
+------------------
+
+The combiner keeps a line register for the current word of each SRAM, reads
+the next word ahead and writes the finished one back, so a single-port SRAM
+is busy about half the cycles at one beat a cycle. At K of 512 and above it
+accepts one beat every cycle outside copies; at smaller K the null lanes of a
+word lower that to between 0.7 and 0.97 of a beat a cycle.
+
+The copy works on groups: group g is systematic word g and the parity words
+4R + 2g and 4R + 2g + 1, which hold the same trellis steps. The loader copies
+groups in the combiner's order, starting at the combiner's next group, and
+reads a group that the combiner asks for first. Up to four groups are held
+while their values are written, one port-B write per bank per cycle: the
+systematic and parity-1 values and a zero extrinsic byte of a step go in one
+write, parity 2 in another. The combiner adds to a word only after its group
+has been read. A copy takes 1,690 to 1,740 cycles at K = 2,560, and
+``s_soft_tready`` was low for at most 17 cycles in a row through a copy at one
+beat a cycle. The bound of 32 cycles holds while the bank grant follows the
+snapshot within 30 cycles, which the scheduler gives once a running decode is
+stopped.
+
+Clocks and resets
+-----------------
+
+===========  =========  ==========  ======================================
+clock        port       period      domain
+===========  =========  ==========  ======================================
+core         clk        7.8125 ns   every unit but the APB slave
+APB          apb_pclk   25 ns       APB slave and its registers
+scan shift   both       40 ns       mode ``shift``
+===========  =========  ==========  ======================================
+
+Each reset asserts asynchronously and is released by a two-stage reset
+synchronizer of its own clock (``tdec_reset_sync``). Commands cross from the
+APB clock to the core by a four-phase request and acknowledge; the command
+and its configuration sit in held registers without reset, loaded with the
+request, and are captured by the core when the synchronized request rises.
+Status crosses back the same way in a loop, a copy at most about 280 ns old.
+Each side also sees the other's reset state through a synchronizer. After a
+core reset the core side waits 16 cycles before it answers or sends, and a
+request still high then is answered as aborted.
+
+Every synchronizer is a ``tdec_sync`` of two stages:
+
+==============================  ==================================  ================
+instance (in ``u_apb``)         source                              crossing
+==============================  ==================================  ================
+``u_slave.u_sync_cmd_ack``      ``u_core_side.cmd_ack``             clk to apb_pclk
+``u_slave.u_sync_core_ready``   ``u_core_side.core_ready``          clk to apb_pclk
+``u_slave.u_sync_status_req``   ``u_core_side.status_req``          clk to apb_pclk
+``u_core_side.u_sync_cmd_req``  ``u_slave.cmd_req``                 apb_pclk to clk
+``u_core_side.u_sync_bus_ready`` ``u_slave.settle[1]``              apb_pclk to clk
+``u_core_side.u_sync_status_ack`` ``u_slave.status_ack``            apb_pclk to clk
+==============================  ==================================  ================
+
+Clock gates (``tdec_clock_gate`` on ``sg13g2_slgcp_1``) stop the clock of
+each engine, the crossbar, the loader, the early-stop unit and the combiner
+while the scheduler sees no work for them. The scheduler, the APB file, the
+slices, the banks' capture registers and every synchronizer run on the free
+clock. A unit keeps its state with its clock stopped, and its busy output
+needs no clock edge to fall.
+
+Modes and test
+--------------
+
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
+``test_mode`` are 1 and both clocks run at 40 ns. Every flop becomes a scan
+flop after the floorplan, and 16 chains are stitched by placement: fifteen
+core chains of equal length (1,806 or 1,807 flops) and one chain of the APB
+clock domain (344 flops), so no chain crosses a clock domain, and no chain
+ends on the first stage of a synchronizer. In test mode the clock gates are
+open, the resets come from the ports and every SRAM is disabled.
+
+Floorplan
+---------
+
+The outline follows from the measured cell area. Utilization is standard-cell
+area, flops counted as the scan flops they become, over core area less the
+macro footprints, 63% at the start of placement. With 2.808 mm2 of cells and
+1.505 mm2 of macros the core is 3,105.12 by 1,920.24 um and the die, with a
+20 um margin, 3,145.44 by 1,965.60 um (6.18 mm2, aspect 1.600, long side east
+to west), inside the 7 mm2 slot.
+
+* The eight banks stand in one row along the south edge, rotated so that
+  their pin edge is vertical, as four pairs: bank 2e pins east, bank 2e+1 pins
+  west, with a 100 um channel inside each pair for the capture and write
+  registers and the SRAM-input hold buffers, and 20 um between pairs. The row
+  starts 594 um from the west edge.
+* The two combining SRAMs lie unrotated at the north edge, west end, pins
+  facing south.
+* The middle band, 1,043 um high, holds no macro from the west edge to the
+  east edge.
+* Every macro has a 10 um halo.
+* The soft input and the AXI slave pins are on the west edge and the AXI
+  master and decoded-stream pins on the east edge, at the height of the
+  middle band, each AXI master pin level with its slave twin. APB, stop,
+  status, clocks, resets and scan are on the north edge east of the combining
+  SRAMs.
+* Signals route on Metal2 to Metal5, Metal1 being used for pin access only.
+
+Power grid
+----------
+
+Standard-cell rails run on Metal1, straps on Metal5 (horizontal, 2.4 um wide
+at a 60.48 um pitch) and TopMetal1 (vertical, 4.0 um at 72.96 um), and the
+block's supply pins are on TopMetal1. TopMetal2 is left to the chip. The SRAM
+supply pins VDD!, VDDARRAY! and VSS! lie on Metal4: on the combining SRAMs
+they run north to south and are joined to the Metal5 straps above them; on the
+rotated banks they run east to west and are joined to the TopMetal1 straps by
+stacked vias. The static drop limit is 3% of the supply on each rail, all of
+it at this level.
