@@ -227,7 +227,9 @@ START
 STOP
   Ends the active block: combining, a copy and a decode in progress are
   abandoned, the armed checkpoint is dropped and the input returns to
-  discarding. A STOP with no active block is accepted and has no effect.
+  discarding. A STOP during the clear cancels the START: the block ends when
+  the clear ends and never becomes active. A STOP with no active block is
+  accepted and has no effect but to clear ``stop_req``.
 
 CHECKPOINT
   Arms a checkpoint at the written beat count, replacing one still armed.

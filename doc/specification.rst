@@ -25,7 +25,7 @@ section 5.1.3.2.3, Table 5.1.3-3) from 40 to 2,560 bits. A transport block of
 K-24 bits with its CRC-24A fills the turbo block exactly, so there are no
 filler bits and no code block segmentation. Software writes K and the
 interleaver parameters f1 and f2 of that size. The design supports every K of
-the table up to 2,560; the testbench uses 40, 1,056 and 2,560.
+the table up to 2,560; the testbench uses 40, 1,056, 1,536 and 2,560.
 
 The following sizes are derived from K at START and held for the block.
 
@@ -381,8 +381,10 @@ Combining and copy
 The combiner keeps a line register for the current word of each SRAM, reads
 the next word ahead and writes the finished one back, so a single-port SRAM
 is busy about half the cycles at one beat a cycle. At K of 512 and above it
-accepts one beat every cycle outside copies; at smaller K the null lanes of a
-word lower that to between 0.7 and 0.97 of a beat a cycle.
+accepts one beat every cycle outside copies, but for a few cycles where a
+repetition restarts or the buffer wraps (under 1% of the beats); at smaller K
+the null lanes of a word lower that to between 0.7 and 0.97 of a beat a
+cycle.
 
 The copy works on groups: group g is systematic word g and the parity words
 4R + 2g and 4R + 2g + 1, which hold the same trellis steps. The loader copies

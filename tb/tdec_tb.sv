@@ -41,6 +41,8 @@ module tdec_tb;
   localparam logic [31:0] ID_VALUE = 32'h7DEC0100;
   localparam int CLEAR_CYCLES = 486;
   localparam int READY_LOW_LIMIT = 32;
+  localparam int RATE_MIN_PERCENT = 99;
+  localparam int RATE_MIN_BEATS = 256;
   localparam int MAX_BEATS = 16384;
   localparam int MAX_WORDS = 128;
   localparam int OUTCOME_EMPTY = 0;
@@ -484,6 +486,9 @@ module tdec_tb;
   bit  soft_showing_junk;
   int  soft_junk_accepted;
   int  soft_accepted;
+  int  rate_window;
+  int  rate_offered;
+  int  rate_accepted;
 
   initial begin
     s_soft_tvalid = 0;
@@ -496,9 +501,18 @@ module tdec_tb;
     soft_showing_junk = 0;
     soft_junk_accepted = 0;
     soft_accepted = 0;
+    rate_window = 0;
+    rate_offered = 0;
+    rate_accepted = 0;
   end
 
   always @(posedge clk) begin
+    // beats offered before the first checkpoint count of a block, when no copy can run
+    if (status_active && s_soft_tvalid && !soft_showing_junk && soft_index < rate_window) begin
+      rate_offered++;
+      if (s_soft_tready)
+        rate_accepted++;
+    end
     if (s_soft_tvalid && s_soft_tready) begin
       soft_accepted++;
       if (soft_showing_junk)
@@ -752,6 +766,7 @@ module tdec_tb;
     soft_slot = slot;
     soft_index = 0;
     soft_limit = 0;
+    rate_window = 0;
     reg_write(ADDR_COMMAND, COMMAND_START);
     waited = 0;
     low = 0;
@@ -1021,6 +1036,9 @@ module tdec_tb;
     passed = 0;
     abandoned_low = 0;
     abandoned_high = 0;
+    rate_offered = 0;
+    rate_accepted = 0;
+    rate_window = cp_beats[slot][0];
 
     for (int index = 0; index < count && !passed; index++) begin
       next = (index + 1 < count) ? cp_beats[slot][index + 1] - 1 : case_n[slot];
@@ -1100,6 +1118,19 @@ module tdec_tb;
         fail($sformatf("%s: block still active after STOP", case_name[slot]));
     end
     reg_read(ADDR_STATUS, value);
+    rate_window = 0;
+    check_rate(slot);
+  endtask
+
+  // One beat a cycle outside copies from K = 512 up. The 1% allows for the few stalls
+  // where a repetition starts again at k0 or the buffer wraps.
+  task automatic check_rate(input int slot);
+    if (case_k[slot] < 512 || rate_accepted < RATE_MIN_BEATS)
+      return;
+    $display("%s: %0d beats in %0d cycles before checkpoint 1", case_name[slot], rate_accepted, rate_offered);
+    if (rate_accepted * 100 < rate_offered * RATE_MIN_PERCENT)
+      fail($sformatf("%s: %0d beats accepted in %0d cycles before the first checkpoint, below %0d%% of one a cycle",
+                     case_name[slot], rate_accepted, rate_offered, RATE_MIN_PERCENT));
   endtask
 
   bit    case_request;
@@ -1256,6 +1287,8 @@ module tdec_tb;
     opt_reconfigure = 1;
     run_named(0, "k40_repeat");
     run_named(1, "k1056");
+    run_named(0, "k40_tail");
+    run_named(1, "k1536");
     opt_reconfigure = 0;
   endtask
 
@@ -1384,6 +1417,9 @@ module tdec_tb;
     command(COMMAND_STOP);
     wait_command_idle();
 
+    // STOP while START clears the buffer
+    stop_in_clear(0);
+
     // START again: the dropped checkpoint must not fire in the new block
     start_block(0);
     busy_rose = 0;
@@ -1423,6 +1459,58 @@ module tdec_tb;
       end
     join
     dec_ready_percent = 100;
+  endtask
+
+  // whatever a STOP during the clear does, the block is never active before the clear has ended
+  task automatic stop_in_clear(input int slot);
+    int waited;
+    int active_cycles;
+    bit error;
+    logic [31:0] value;
+
+    soft_idle();
+    configure(slot);
+    wait_command_idle();
+    soft_slot = slot;
+    soft_index = 0;
+    soft_limit = 0;
+    reg_write(ADDR_COMMAND, COMMAND_START);
+    wait_command_idle();
+    if (s_soft_tready || status_active)
+      fail("no clear running after START");
+    apb_write(ADDR_COMMAND, COMMAND_STOP, error);
+    if (error)
+      fail("STOP during the clear ends with PSLVERR");
+    waited = 0;
+    active_cycles = 0;
+    while (!s_soft_tready) begin
+      if (status_active)
+        active_cycles++;
+      cycles(1);
+      waited++;
+      if (waited > CLEAR_CYCLES + 400) begin
+        fail("clear does not end after a STOP during it");
+        break;
+      end
+    end
+    if (active_cycles > 0)
+      fail($sformatf("status_active high in %0d cycles of the clear, after a STOP during it", active_cycles));
+    wait_command_idle();
+    settle();
+    reg_read(ADDR_STATUS, value);
+    if (status_active)
+      $display("STOP during the clear: block active after the clear, STATUS 0x%03h", value);
+    else
+      $display("STOP during the clear: block ended with the clear, STATUS 0x%03h", value);
+    if (value[ST_ACTIVE] !== status_active || value[ST_BUSY] || value[ST_COPYING] || value[ST_DECODING])
+      fail($sformatf("STATUS 0x%03h after a STOP during the clear", value));
+    if (status_active) begin
+      command(COMMAND_STOP);
+      for (int waited = 0; status_active && waited < 200; waited++)
+        cycles(1);
+    end
+    if (status_active || !s_soft_tready)
+      fail("block not ended by STOP after the clear");
   endtask
 
   task automatic test_resets();
