@@ -14,7 +14,26 @@ LAYOUT_RUN = $(LAYOUT) -threads $(THREADS) -no_init -no_splash -exit
 
 # log lines printed after synthesis and after each layout stage
 SYNTHESIS_SUMMARY = FLOW-040
-LAYOUT_SUMMARY = GPL-1019|GRT-9010|GRT-0096|GRT-0119|^utilization|^setup|^hold|^chain|^core chains
+LAYOUT_SUMMARY = GPL-1019|GRT-9010|GRT-0096|GRT-0119|^utilization|^setup|^hold|^chain|^core chains|^func_|^shift_|^overflow|^router|^antenna|^wire
 
 # buffer trees on ports under case analysis (scan_en), which repair_design otherwise leaves alone
 export REPAIR_DESIGN_ARGS = -case_ports
+
+# settings of the layout tool's own, sourced by every stage from the clock tree on
+export LAYOUT_SETTINGS = tools/layout_settings.tcl
+
+# project checks beside sign-off, on at most CHECK_THREADS cores
+CHECK_THREADS ?= 4
+EQUIVALENCE_BUDGET ?= 2400
+export CHECK_THREADS EQUIVALENCE_BUDGET
+
+# four-state simulation, compiled and run at once: $(call simulate,TOP,FILES AND PLUSARGS)
+simulate = $(SIMULATOR) sim --timescale 1ns/1ps --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) \
+           --top $(1) $(2)
+simulate_netlist = $(call simulate,$(1),-nospecify $(2))
+
+# cell models without delays, from Liberty: $(call cell_models,LIBERTY,OUT)
+cell_models = $(SYNTHESIS) models --lib $(1) -o $(2)
+
+# equivalence of a netlist to the RTL: $(call equivalence,NETLIST,WORK_FOLDER[,scan])
+equivalence = tools/equivalence.sh $(1) $(2) $(3)
