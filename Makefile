@@ -10,7 +10,7 @@ SYNTH_NETLIST ?= $(SYNTH_DIR)/$(DESIGN_NAME).v
 export SYNTH_DIR FLOW_DIR RTL_FILES SYNTH_NETLIST
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan grid scan place check-layout test-check-layout clean-flow clean-synth FORCE
+.PHONY: all synth floorplan grid scan place cts route final gds check-layout test-check-layout clean-flow clean-synth FORCE
 all: place
 
 synth: $(SYNTH_NETLIST)
@@ -18,6 +18,10 @@ floorplan: $(FLOW_DIR)/1_floorplan.odb
 grid: $(FLOW_DIR)/2_power_grid.odb
 scan: $(FLOW_DIR)/3_scan_swap.odb
 place: $(FLOW_DIR)/4_place.odb
+cts: $(FLOW_DIR)/5_cts.odb
+route: $(FLOW_DIR)/7_route.odb
+final: $(FLOW_DIR)/final.odb
+gds: $(FLOW_DIR)/final.gds $(FLOW_DIR)/layout.png
 
 # A stage is redone when the content of its inputs or settings changes, not their dates: the
 # stamp file is rewritten only when the digest of its inputs differs from the one it holds.
@@ -37,6 +41,15 @@ SCAN_VARIABLES = $(KIT_VARIABLES) SCAN_SWAP_MAP SCAN_ENABLE_PORT
 PLACE_VARIABLES = $(KIT_VARIABLES) $(sort $(filter SCAN_%,$(.VARIABLES))) PLACE_DENSITY GPL_TIMING_DRIVEN \
                   SETUP_SLACK_MARGIN TNS_END_PERCENT REPAIR_DESIGN_ARGS REGION_DENSITY_BUDGET \
                   ROUTING_LAYER_ADJUSTMENT BANK_MACRO BUFFER_MACRO FANOUT_CAP FANOUT_CAP_UNITS
+SCENE_VARIABLES = $(KIT_VARIABLES) FAST_LIB_FILES SHIFT_SDC_FILE LAYOUT_SETTINGS MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+                  REPAIR_DESIGN_ARGS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN TNS_END_PERCENT
+CTS_VARIABLES = $(SCENE_VARIABLES) $(sort $(filter CTS_% SRAM_CLOCK_%,$(.VARIABLES))) CASE_ANALYSIS_PORTS \
+                CLOCK_SPREAD_SKIP_PORTS
+GLOBAL_ROUTE_VARIABLES = $(SCENE_VARIABLES) GLOBAL_ROUTE_LAYER_ADJUSTMENTS DETAILED_ROUTE_MIN_SLACK ANTENNA_DIODE_CELL \
+                         ANTENNA_RATIO_MARGIN
+ROUTE_VARIABLES = $(SCENE_VARIABLES) DETAILED_ROUTE_END_ITERATION ROUTED_HOLD_SLACK_MARGIN EXTRACTION_RULES
+FINAL_VARIABLES = $(SCENE_VARIABLES) FILL_CELLS EXTRACTION_RULES
+GDS_VARIABLES = KLAYOUT_VERSION KLAYOUT_TECH_FILE KLAYOUT_LAYER_MAP TECH_LEF SC_LEF ADDITIONAL_LEFS GDS_FILES
 
 $(SYNTH_DIR)/synth.inputs: $(RTL_FILES) FORCE
 	@$(call stamp,$(RTL_FILES) tools/synth.tcl $(SDC_FILE) /opt/signoff/sdc.tcl $(SYNTH_LIB_FILES) $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS),$(SYNTH_VARIABLES))
@@ -65,6 +78,30 @@ $(eval $(call layout_stage,1_floorplan,flow/floorplan.tcl $(SYNTH_NETLIST),$(FLO
 $(eval $(call layout_stage,2_power_grid,flow/power_grid.tcl $(FLOW_DIR)/1_floorplan.odb,$(GRID_VARIABLES)))
 $(eval $(call layout_stage,3_scan_swap,flow/scan_swap.tcl $(FLOW_DIR)/2_power_grid.odb,$(SCAN_VARIABLES)))
 $(eval $(call layout_stage,4_place,flow/place.tcl flow/register_clone.tcl flow/scan_stitch.tcl $(FLOW_DIR)/3_scan_swap.odb,$(PLACE_VARIABLES)))
+SCENE_INPUTS = flow/scenes.tcl $(SHIFT_SDC_FILE) $(LAYOUT_SETTINGS)
+$(eval $(call layout_stage,5_cts,flow/cts.tcl $(SCENE_INPUTS) $(FLOW_DIR)/4_place.odb,$(CTS_VARIABLES)))
+$(eval $(call layout_stage,6_global_route,flow/global_route.tcl $(SCENE_INPUTS) $(FLOW_DIR)/5_cts.odb,$(GLOBAL_ROUTE_VARIABLES)))
+$(eval $(call layout_stage,7_route,flow/route.tcl $(SCENE_INPUTS) $(FLOW_DIR)/6_global_route.odb,$(ROUTE_VARIABLES)))
+$(eval $(call layout_stage,final,flow/finish.tcl $(SCENE_INPUTS) $(FLOW_DIR)/7_route.odb,$(FINAL_VARIABLES)))
+
+# GDS streamed from the final DEF with the cells' and SRAMs' layouts, and a picture of the layout
+KLAYOUT_VERSION := $(shell klayout -v 2>&1 | head -n 1)
+$(FLOW_DIR)/final.gds.inputs: flow/stream_gds.py $(FLOW_DIR)/final.odb FORCE
+	@$(call stamp,flow/stream_gds.py $(FLOW_DIR)/final.def $(KLAYOUT_TECH_FILE) $(KLAYOUT_LAYER_MAP) $(GDS_FILES),$(GDS_VARIABLES))
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.gds.inputs
+	@echo "gds: log in $(FLOW_DIR)/logs/gds.log"
+	@/usr/bin/time -f "gds: %e s elapsed, %U s user, %M kB" -o $(FLOW_DIR)/logs/gds.time \
+	  klayout -zz -r flow/stream_gds.py -rd def_file=$(FLOW_DIR)/final.def -rd gds_file=$@ \
+	  > $(FLOW_DIR)/logs/gds.log 2>&1 || { tail -n 20 $(FLOW_DIR)/logs/gds.log; exit 1; }
+	@cat $(FLOW_DIR)/logs/gds.time
+	@grep -h "^vias\|^cells\|^pins\|^stream" $(FLOW_DIR)/logs/gds.log || true
+
+$(FLOW_DIR)/layout.png: flow/picture.tcl $(FLOW_DIR)/final.odb
+	@PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1 || \
+	  { tail -n 20 $(FLOW_DIR)/logs/picture.log; exit 1; }
+	@ls -l $@
 
 # floorplan and scan targets held against the placed design
 check-layout: $(FLOW_DIR)/4_place.odb
@@ -91,3 +128,106 @@ clean-flow:
 
 clean-synth:
 	rm -rf $(SYNTH_DIR)
+
+# project checks beside sign-off, each written under CHECK_DIR
+CHECK_DIR = $(BUILD)/checks
+STDCELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                 $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
+SRAM_MODELS = $(SRAM_DIR)/verilog/$(BUFFER_MACRO).v $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+              $(SRAM_DIR)/verilog/$(BANK_MACRO).v $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+timed = /usr/bin/time -f "$(1): %e s elapsed" -o $(CHECK_DIR)/$(1).time
+.PHONY: eqcheck eqcheck-synth eqcheck-place xcheck test-xcheck scan-flush test-scan-flush targets test-targets
+
+# layout databases as netlists
+$(CHECK_DIR)/netlist/%.v: THREADS = $(CHECK_THREADS)
+$(CHECK_DIR)/netlist/%.v: $(FLOW_DIR)/%.odb
+	@mkdir -p $(@D)
+	@NETLIST_DB=$< NETLIST_OUT=$@ $(LAYOUT_RUN) checks/write_netlist.tcl > $(@D)/$*.log 2>&1 || \
+	  { tail -n 20 $(@D)/$*.log; exit 1; }
+
+# equivalence of the synthesized and the placed netlist to the RTL
+eqcheck: eqcheck-synth eqcheck-place
+
+eqcheck-synth: $(SYNTH_NETLIST)
+	@mkdir -p $(CHECK_DIR)
+	@$(call timed,eqcheck-synth) $(call equivalence,$(SYNTH_NETLIST),$(CHECK_DIR)/eqcheck/synth); \
+	  status=$$?; cat $(CHECK_DIR)/eqcheck-synth.time; exit $$status
+
+eqcheck-place: $(CHECK_DIR)/netlist/4_place.v $(SYNTH_NETLIST)
+	@$(call timed,eqcheck-place) $(call equivalence,$<,$(CHECK_DIR)/eqcheck/place,scan); \
+	  status=$$?; cat $(CHECK_DIR)/eqcheck-place.time; exit $$status
+
+# four-state start of the RTL: no control output unknown once the resets have acted
+XCHECK_FILES = $(STDCELL_MODELS) $(SRAM_MODELS) $(RTL_FILES) tests/xcheck/tdec_xcheck_tb.sv
+xcheck:
+	@mkdir -p $(CHECK_DIR)/xcheck
+	@$(call timed,xcheck) $(call simulate,tdec_xcheck_tb,$(XCHECK_FILES)) > $(CHECK_DIR)/xcheck/xcheck.log 2>&1; \
+	  status=$$?; grep -h "^XCHECK" $(CHECK_DIR)/xcheck/xcheck.log | tail -n 25; cat $(CHECK_DIR)/xcheck.time; \
+	  test $$status -eq 0 && grep -q "^XCHECK PASS" $(CHECK_DIR)/xcheck/xcheck.log
+
+# the same run with the pass-through reset left out must fail
+test-xcheck:
+	@mkdir -p $(CHECK_DIR)/xcheck
+	@if $(call simulate,tdec_xcheck_tb,$(XCHECK_FILES) +skip_reset=axi) > $(CHECK_DIR)/xcheck/bad.log 2>&1; then \
+	  echo "xcheck passed a run without the pass-through reset"; exit 1; fi
+	@grep -h "^XCHECK unknown" $(CHECK_DIR)/xcheck/bad.log | head -n 3
+	@grep -h "XCHECK FAIL" $(CHECK_DIR)/xcheck/bad.log
+	@echo "xcheck failed the run without the pass-through reset, as it must"
+
+# scan shift through every chain of a layout, with the chain lengths of the scan report
+SCAN_STAGE ?= 4_place
+SCAN_REPORT ?= $(FLOW_DIR)/reports/4_place_scan.rpt
+SCAN_NETLIST ?= $(CHECK_DIR)/netlist/$(SCAN_STAGE).v
+SCAN_MODELS = $(CHECK_DIR)/scan/cells.v tests/scan/sg13g2_slgcp_1.v $(SRAM_MODELS)
+scan_lengths = $(shell awk '/^chain / {printf "+length%d=%d ", $$2, $$4}' $(SCAN_REPORT))
+
+$(CHECK_DIR)/scan/cells.v:
+	@mkdir -p $(@D)
+	@$(call cell_models,$(firstword $(SLOW_LIB_FILES)),$@) > $(@D)/cells.log 2>&1 || { cat $(@D)/cells.log; exit 1; }
+
+scan-flush: $(SCAN_NETLIST) $(SCAN_REPORT) $(CHECK_DIR)/scan/cells.v
+	@$(call timed,scan-flush) $(call simulate_netlist,tdec_scan_tb,$(SCAN_MODELS) $(SCAN_NETLIST) \
+	  tests/scan/tdec_scan_tb.sv $(scan_lengths)) > $(CHECK_DIR)/scan/flush.log 2>&1; \
+	  status=$$?; grep -h "^SCAN" $(CHECK_DIR)/scan/flush.log | tail -n 20; cat $(CHECK_DIR)/scan-flush.time; \
+	  test $$status -eq 0 && grep -q "^SCAN PASS" $(CHECK_DIR)/scan/flush.log
+
+# the same run on a copy with one scan input tied low must fail
+test-scan-flush: $(SCAN_NETLIST) $(SCAN_REPORT) $(CHECK_DIR)/scan/cells.v
+	@sed -f tests/scan/broken_chain.sed $(SCAN_NETLIST) > $(CHECK_DIR)/scan/broken.v
+	@! cmp -s $(SCAN_NETLIST) $(CHECK_DIR)/scan/broken.v || { echo "test-scan-flush: the netlist was not broken"; exit 1; }
+	@if $(call simulate_netlist,tdec_scan_tb,$(SCAN_MODELS) $(CHECK_DIR)/scan/broken.v tests/scan/tdec_scan_tb.sv \
+	  $(scan_lengths)) > $(CHECK_DIR)/scan/broken.log 2>&1; then \
+	  echo "scan-flush passed a broken chain"; exit 1; fi
+	@grep -h "^SCAN chain" $(CHECK_DIR)/scan/broken.log | grep -v " 0 wrong" | head -n 5
+	@grep -h "SCAN FAIL" $(CHECK_DIR)/scan/broken.log
+	@echo "scan-flush failed the broken chain, as it must"
+
+# latency figures of the bench and the outline against the specification's targets
+BENCH_LOGS = $(wildcard $(BUILD)/signoff/*/bench/run.*.log)
+BENCH_FILES = $(STDCELL_MODELS) $(SRAM_MODELS) $(RTL_FILES) tb/tdec_tb_channel.sv tb/tdec_tb.sv
+BENCH_FIGURE_RUNS = workload passthrough
+check_targets = python3 checks/check_targets.py --limits signoff/tdec.limits.toml \
+                --floorplan-report $(FLOW_DIR)/reports/1_floorplan.rpt --place-report $(1) \
+                --utilization $(CORE_UTILIZATION) --utilization-tolerance $(CORE_UTILIZATION_TOLERANCE)
+
+targets:
+	@mkdir -p $(CHECK_DIR)/bench
+	@logs="$(BENCH_LOGS)"; \
+	if [ -z "$$logs" ]; then \
+	  echo "targets: no bench logs from sign-off, running the bench"; \
+	  for run in $(BENCH_FIGURE_RUNS); do \
+	    $(call simulate,tdec_tb,$(BENCH_FILES) +test=$$run +seed=1 +period_ns=7.8125) \
+	      > $(CHECK_DIR)/bench/run.$$run.log 2>&1 || { tail -n 5 $(CHECK_DIR)/bench/run.$$run.log; exit 1; }; \
+	    logs="$$logs $(CHECK_DIR)/bench/run.$$run.log"; \
+	  done; \
+	fi; \
+	$(call check_targets,$(FLOW_DIR)/reports/4_place.rpt) $$logs
+
+# each bad input must fail: figures over their limits, an unreadable figure, a missing report
+test-targets:
+	@for case in slow_bench unreadable_bench; do \
+	  if $(call check_targets,$(FLOW_DIR)/reports/4_place.rpt) tests/targets/$$case.log; then \
+	    echo "targets passed tests/targets/$$case.log"; exit 1; fi; done
+	@if $(call check_targets,tests/targets/missing.rpt) tests/targets/good_bench.log; then \
+	  echo "targets passed without a placement report"; exit 1; fi
+	@echo "targets failed each bad input, as it must"

@@ -75,3 +75,50 @@ export TNS_END_PERCENT = 100
 export ROUTING_LAYER_ADJUSTMENT = 0.2
 export FANOUT_CAP = 32
 export FANOUT_CAP_UNITS = u_engine* u_load.* u_xbar.*
+
+# timing from the clock tree on: both modes at the slow and the fast corner
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(SRAM_DIR)/lib/$(BUFFER_MACRO)_fast_1p32V_m55C.lib \
+                        $(SRAM_DIR)/lib/$(BANK_MACRO)_fast_1p32V_m55C.lib
+export SHIFT_SDC_FILE = constraints/tdec_shift.sdc
+
+# clock tree
+# the kit's fanout limit of 8 holds on clock nets too
+export CTS_CLUSTER_SIZE = 8
+export CTS_MAX_SKEW = 0.15
+# SRAM clock pins are fed from an earlier point of the tree than their capture registers
+export SRAM_CLOCK_PORT = clk
+export SRAM_CLOCK_ADVANCE = 0.4
+export SRAM_CLOCK_BUFFERS = sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4
+export SRAM_CLOCK_MAX_SLEW = 0.15
+export SRAM_CLOCK_FEED_BUFFER = sg13g2_buf_8
+# the SRAM address and data pins need this much hold margin, so all ends get it
+export HOLD_SLACK_MARGIN = 0.1
+# test controls held by case analysis in both modes
+export CASE_ANALYSIS_PORTS = scan_en test_mode
+# resets and the test controls have no port budget
+export CLOCK_SPREAD_SKIP_PORTS = rst_n axi_aresetn apb_presetn $(CASE_ANALYSIS_PORTS)
+
+# routing
+# No routing capacity is held back for detailed routing. With 0.65 on Metal2, 0.5 on Metal3 and
+# 0.15 above, the global routes overflowed the reduced capacity on about 750 gcell edges, almost all
+# in the bank channels. With none held back they have no overflow, and detailed routing ends clean
+# in less time with 3.5 % less wire.
+export GLOBAL_ROUTE_LAYER_ADJUSTMENTS = Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.0
+# worst setup and hold slack on global routes from which detailed routing may start, in ns
+export DETAILED_ROUTE_MIN_SLACK = -0.1
+export ANTENNA_DIODE_CELL = sg13g2_antennanp
+export ANTENNA_RATIO_MARGIN = 30
+export DETAILED_ROUTE_END_ITERATION = 64
+# Hold on extracted wires is repaired to a smaller margin: a repair to the full margin there pads
+# many paths that meet it already, and only a few ends fall below it after routing.
+export ROUTED_HOLD_SLACK_MARGIN = 0.05
+export EXTRACTION_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+
+# finishing and GDS
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export KLAYOUT_TECH_FILE = $(PLATFORM_DIR)/sg13g2.lyt
+export KLAYOUT_LAYER_MAP = $(PLATFORM_DIR)/sg13g2.map
+export GDS_FILES = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/$(BUFFER_MACRO).gds \
+                   $(SRAM_DIR)/gds/$(BANK_MACRO).gds
+export PICTURE_WIDTH = 800

@@ -1,0 +1,69 @@
+# timing scenes for the stages from the clock tree on: both modes at the slow and the fast corner
+source [file join [file dirname [info script]] common.tcl]
+
+set scene_modes {func_slow func func_fast func shift_slow shift shift_fast shift}
+
+# Scenes are defined before the constraints are read, so that a constraint file that measures the
+# tree (port delays against the mean clock arrival) finds every scene of its mode.
+proc load_scenes {name tree_built} {
+  read_views
+  foreach lib $::env(FAST_LIB_FILES) {
+    read_liberty $lib
+  }
+  read_db $::env(FLOW_DIR)/$name.odb
+
+  set_mode func
+  set_mode shift
+  foreach {scene mode} $::scene_modes {
+    set corner [lindex [split $scene _] 1]
+    define_scene $scene -mode $mode -liberty $::env([string toupper $corner]_LIB_FILES)
+  }
+  read_mode_constraints $tree_built
+
+  source $::env(LAYER_PARASITICS_FILE)
+  set_dont_use $::env(DONT_USE_CELLS)
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  if {$::env(LAYOUT_SETTINGS) ne ""} {
+    source $::env(LAYOUT_SETTINGS)
+  }
+}
+
+# After the tree is built the constraints are read again, so that port delays count from the mean
+# arrival of the tree and the clocks are propagated.
+proc read_mode_constraints {tree_built} {
+  set ::clock_tree_built $tree_built
+  read_sdc -mode func $::env(SDC_FILE)
+  read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+  if {$tree_built} {
+    foreach mode {func shift} {
+      set_mode $mode
+      set_propagated_clock [all_clocks]
+    }
+    set_mode func
+  }
+}
+
+# worst slack and total negative slack of every scene
+proc slack_table {} {
+  set lines [list [format "%-12s %10s %12s %10s %12s" scene "setup WNS" "setup TNS" "hold WNS" "hold TNS"]]
+  foreach {scene mode} $::scene_modes {
+    lappend lines [format "%-12s %10.3f %12.3f %10.3f %12.3f" $scene \
+      [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
+      [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
+  }
+  join $lines \n
+}
+
+# rising clock arrival at a pin in one scene, halfway between its early and late arrival
+proc clock_arrival {pin scene} {
+  with_output_to_variable text { report_arrival -scene $scene -digits 5 $pin }
+  if {[regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return [expr {($early + $late) / 2.0}]
+  }
+  return ""
+}
+
+proc utilization {} {
+  set core [[ord::get_db_block] getCoreArea]
+  expr {100.0 * [cell_area] / ([um [$core dx]] * [um [$core dy]] - [macro_area])}
+}
