@@ -136,7 +136,7 @@ STDCELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_s
 SRAM_MODELS = $(SRAM_DIR)/verilog/$(BUFFER_MACRO).v $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
               $(SRAM_DIR)/verilog/$(BANK_MACRO).v $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 timed = /usr/bin/time -f "$(1): %e s elapsed" -o $(CHECK_DIR)/$(1).time
-.PHONY: eqcheck eqcheck-synth eqcheck-place xcheck test-xcheck scan-flush test-scan-flush targets test-targets
+.PHONY: equivalence equivalence-synth equivalence-place xcheck test-xcheck scan-flush test-scan-flush targets test-targets
 
 # layout databases as netlists
 $(CHECK_DIR)/netlist/%.v: THREADS = $(CHECK_THREADS)
@@ -146,16 +146,16 @@ $(CHECK_DIR)/netlist/%.v: $(FLOW_DIR)/%.odb
 	  { tail -n 20 $(@D)/$*.log; exit 1; }
 
 # equivalence of the synthesized and the placed netlist to the RTL
-eqcheck: eqcheck-synth eqcheck-place
+equivalence: equivalence-synth equivalence-place
 
-eqcheck-synth: $(SYNTH_NETLIST)
+equivalence-synth: $(SYNTH_NETLIST)
 	@mkdir -p $(CHECK_DIR)
-	@$(call timed,eqcheck-synth) $(call equivalence,$(SYNTH_NETLIST),$(CHECK_DIR)/eqcheck/synth); \
-	  status=$$?; cat $(CHECK_DIR)/eqcheck-synth.time; exit $$status
+	@$(call timed,equivalence-synth) $(call equivalence,$(SYNTH_NETLIST),$(CHECK_DIR)/equivalence/synth); \
+	  status=$$?; cat $(CHECK_DIR)/equivalence-synth.time; exit $$status
 
-eqcheck-place: $(CHECK_DIR)/netlist/4_place.v $(SYNTH_NETLIST)
-	@$(call timed,eqcheck-place) $(call equivalence,$<,$(CHECK_DIR)/eqcheck/place,scan); \
-	  status=$$?; cat $(CHECK_DIR)/eqcheck-place.time; exit $$status
+equivalence-place: $(CHECK_DIR)/netlist/4_place.v $(SYNTH_NETLIST)
+	@$(call timed,equivalence-place) $(call equivalence,$<,$(CHECK_DIR)/equivalence/place,scan); \
+	  status=$$?; cat $(CHECK_DIR)/equivalence-place.time; exit $$status
 
 # four-state start of the RTL: no control output unknown once the resets have acted
 XCHECK_FILES = $(STDCELL_MODELS) $(SRAM_MODELS) $(RTL_FILES) tests/xcheck/tdec_xcheck_tb.sv
@@ -231,3 +231,39 @@ test-targets:
 	@if $(call check_targets,tests/targets/missing.rpt) tests/targets/good_bench.log; then \
 	  echo "targets passed without a placement report"; exit 1; fi
 	@echo "targets failed each bad input, as it must"
+
+# continuous integration and sign-off
+SIGNOFF_JOBS ?= 8
+SIGNOFF_OUT ?= $(BUILD)/signoff
+ROUTED_CHECKS = placement,macros,grid,routing,antenna,slack,constrained,sdc,exceptions
+
+.PHONY: ci ci-function ci-early ci-routed own-checks signoff signoff-run
+
+ci: ci-function gds ci-early ci-routed own-checks
+
+ci-function:
+	python3 -m model.selftest
+	signoff run signoff/tdec.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci-function
+
+ci-early: $(FLOW_DIR)/4_place.def
+	signoff run signoff/tdec.toml --early $(FLOW_DIR)/4_place.def -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci-early
+
+# the routed design against the sign-off command's layout and timing checks, pending rows aside
+ci-routed: gds
+	signoff run signoff/tdec.toml --only $(ROUTED_CHECKS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci-routed
+
+own-checks: gds
+	$(MAKE) check-layout test-check-layout
+	$(MAKE) equivalence-synth
+	$(MAKE) xcheck test-xcheck
+	$(MAKE) scan-flush test-scan-flush
+	$(MAKE) targets test-targets
+
+# every level from a clean build to GDS, then the whole sign-off and the project's own checks
+signoff:
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
+	$(MAKE) gds
+	$(MAKE) signoff-run own-checks
+
+signoff-run:
+	signoff run signoff/tdec.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/tdec

@@ -182,14 +182,14 @@ dict for {name pins} $sram_clock_pins {
   }
 
   # the branch: a buffer at the SRAM or at the tap, or a feed buffer at the tap and one at the SRAM
-  set buffer [odb::dbInst_create $block [lindex $buffer_masters 0] "sram_clock_$name"]
+  set buffer [odb::dbInst_create $block [lindex $buffer_masters 0] "sram_clock_buffer_$name"]
   set branch [odb::dbNet_create $block "sram_clock_$name"]
   $branch setSigType CLOCK
   [$buffer findITerm $buffer_pin(OUTPUT)] connect $branch
   foreach pin $pins {
     [$inst findITerm $pin] connect $branch
   }
-  set feed [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SRAM_CLOCK_FEED_BUFFER)] "sram_clock_feed_$name"]
+  set feed [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SRAM_CLOCK_FEED_BUFFER)] "sram_clock_feed_buffer_$name"]
   set feed_net [odb::dbNet_create $block "sram_clock_feed_$name"]
   $feed_net setSigType CLOCK
   [$feed findITerm $buffer_pin(OUTPUT)] connect $feed_net

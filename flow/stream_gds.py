@@ -1,7 +1,6 @@
 # Run as: klayout -zz -r flow/stream_gds.py -rd def_file=DEF -rd gds_file=GDS
 # LEF, GDS and technology files come from the flow's environment.
 import os
-import re
 import sys
 
 import pya
@@ -18,11 +17,12 @@ def fail(message):
 
 
 def def_via_count(path):
-    """Vias placed in the routing of NETS and SPECIALNETS, arrays counted by their members."""
-    via_names = set()
-    for lef in lef_files:
-        with open(lef) as text:
-            via_names.update(re.findall(r"^\s*VIA\s+(\S+)", text.read(), re.MULTILINE | re.IGNORECASE))
+    """Vias placed in the routing of NETS and SPECIALNETS, arrays counted by their members.
+
+    A via is the name that follows a point in a routing statement, whether the reader knows it or
+    not, so that a via lost in reading shows as a difference.
+    """
+    not_vias = {"(", "NEW", "RECT", "MASK", "VIRTUAL", "+", ";"}
     count = 0
     section = None
     with open(path) as text:
@@ -30,21 +30,21 @@ def def_via_count(path):
             words = line.split()
             if not words:
                 continue
-            if words[0] in ("VIAS", "NETS", "SPECIALNETS"):
+            if words[0] in ("NETS", "SPECIALNETS"):
                 section = words[0]
                 continue
             if words[0] == "END" and len(words) > 1 and words[1] == section:
                 section = None
                 continue
-            if section == "VIAS" and words[0] == "-":
-                via_names.add(words[1])
-            elif section in ("NETS", "SPECIALNETS"):
-                for index, word in enumerate(words):
-                    if word in via_names and index > 0 and words[index - 1] == ")":
-                        if index + 4 < len(words) and words[index + 1] == "DO" and words[index + 3] == "BY":
-                            count += int(words[index + 2]) * int(words[index + 4])
-                        else:
-                            count += 1
+            if section is None:
+                continue
+            for index, word in enumerate(words[1:], start=1):
+                if words[index - 1] != ")" or word in not_vias:
+                    continue
+                if index + 4 < len(words) and words[index + 1] == "DO" and words[index + 3] == "BY":
+                    count += int(words[index + 2]) * int(words[index + 4])
+                else:
+                    count += 1
     return count
 
 
