@@ -3,7 +3,7 @@ Runs
 
 Each row is a run that decided something; its record is the file named in
 the first column. Slack is at the slow corner in ns; hold at placement is
-with ideal clocks.
+with ideal clocks, and hold after routing is the worse of the two corners.
 
 ====================  =======  ==========  ======  =====  ======  ========  ===  ==============
 run                   commit   stage       WNS     TNS    hold    overflow  DRC  area
@@ -11,6 +11,8 @@ run                   commit   stage       WNS     TNS    hold    overflow  DRC 
 first-synthesis       b81d780  synthesis   +0.04   --     --      --        --   2.41 mm2 cells
 first-placement       e6963fe  placement   +0.318  0.000  -0.329  0.098     --   2.81 mm2 cells,
                                                                                  die 6.18 mm2
+first-route           0a2c21b  GDS         +0.599  0.000  +0.067  0         0    3.03 mm2 cells,
+                                                                                 67.9% utilized
 ====================  =======  ==========  ======  =====  ======  ========  ===  ==============
 
 The synthesis slack is the synthesis tool's own estimate of the layout.
