@@ -116,7 +116,18 @@ module tdec_loader_columns (
   logic [11:0] seed_y;
   logic [11:0] shifted_delta;
 
-  assign seed_add_b = seeding ? (quotient_bit ? block_g[seed_bit] : 12'd0) : block_step[trailing];
+  // seed_bit counts 0 to 4; codes 5 to 7 select zero so that no index falls outside block_g
+  logic [11:0] seed_g;
+  always_comb begin
+    seed_g = '0;
+    for (int i = 0; i < 5; i++) begin
+      if (seed_bit == 3'(i)) begin
+        seed_g = block_g[i];
+      end
+    end
+  end
+
+  assign seed_add_b = seeding ? (quotient_bit ? seed_g : 12'd0) : block_step[trailing];
 
   tdec_loader_modadd #(.SUBTRACT(1'b0)) u_seed (
     .depth (depth), .a (delta), .b (seed_add_b), .y (seed_y)

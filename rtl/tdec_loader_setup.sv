@@ -64,6 +64,7 @@ module tdec_loader_setup (
   phase_t      phase_copy;
   logic [5:0]  pc;
   logic [4:0]  bit_index;
+  logic [11:0] block_x_r [1:4];
   logic        bit_half;
   logic [8:0]  depth;
   logic [11:0] acc;
@@ -183,8 +184,8 @@ module tdec_loader_setup (
       S_2D2:   operand = block_2d2;
       S_16D2:  operand = block_16d2;
       S_32D2:  operand = block_32d2;
-      S_X1:    operand = block_x[1];
-      S_X2:    operand = block_x[2];
+      S_X1:    operand = block_x_r[1];
+      S_X2:    operand = block_x_r[2];
       default: operand = acc;
     endcase
   end
@@ -252,8 +253,10 @@ module tdec_loader_setup (
     endcase
   end
 
-  logic [11:0] convert_value;
-  assign convert_value = convert_second ? cfg_f2 : cfg_f1;
+  // bit_index counts 11 down to 0 here; the upper four positions read as zero so that no
+  // index falls outside the vector
+  logic [15:0] convert_value;
+  assign convert_value = {4'd0, convert_second ? cfg_f2 : cfg_f1};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -291,7 +294,7 @@ module tdec_loader_setup (
         block_g[i] <= '0;
       end
       for (int i = 1; i < 5; i++) begin
-        block_x[i] <= '0;
+        block_x_r[i] <= '0;
       end
       for (int i = 0; i < 6; i++) begin
         block_step[i] <= '0;
@@ -360,10 +363,10 @@ module tdec_loader_setup (
             D_H29:   block_step[4] <= result;
             D_H31:   block_step[5] <= result;
             D_DELTA: block_delta   <= result;
-            D_X1:    block_x[1]    <= result;
-            D_X2:    block_x[2]    <= result;
-            D_X3:    block_x[3]    <= result;
-            D_X4:    block_x[4]    <= result;
+            D_X1:    block_x_r[1]  <= result;
+            D_X2:    block_x_r[2]  <= result;
+            D_X3:    block_x_r[3]  <= result;
+            D_X4:    block_x_r[4]  <= result;
             D_32D2:  block_32d2    <= result;
             D_48D2:  block_48d2    <= result;
             D_96D2:  block_96d2    <= result;
@@ -435,6 +438,13 @@ module tdec_loader_setup (
     end
   end
 
-  assign block_x[0] = '0;
+  // x(0) is zero by definition; entries 1 to 4 come from the program. One writer for each
+  // variable: the output array is driven only here.
+  always_comb begin
+    block_x[0] = '0;
+    for (int i = 1; i < 5; i++) begin
+      block_x[i] = block_x_r[i];
+    end
+  end
 
 endmodule
