@@ -24,8 +24,12 @@ export LAYOUT_SETTINGS = tools/layout_settings.tcl
 
 # project checks beside sign-off, on at most CHECK_THREADS cores
 CHECK_THREADS ?= 4
-EQUIVALENCE_BUDGET ?= 2400
+EQUIVALENCE_BUDGET ?= 3600
 export CHECK_THREADS EQUIVALENCE_BUDGET
+
+# eqcheck's search for a relation between the registers gets 2400 s of the budget, because its
+# default share (686 s of 2400) ran out on the routed netlist, whose proof then took 546 s in all
+export EQCHECK_SEARCH_S ?= 2400
 
 # four-state simulation, compiled and run at once: $(call simulate,TOP,FILES AND PLUSARGS)
 simulate = $(SIMULATOR) sim --timescale 1ns/1ps --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) \
@@ -35,5 +39,7 @@ simulate_netlist = $(call simulate,$(1),-nospecify $(2))
 # cell models without delays, from Liberty: $(call cell_models,LIBERTY,OUT)
 cell_models = $(SYNTHESIS) models --lib $(1) -o $(2)
 
-# equivalence of a netlist to the RTL: $(call equivalence,NETLIST,WORK_FOLDER[,scan])
-equivalence = tools/equivalence.sh $(1) $(2) $(3)
+# equivalence: $(call equivalence_rtl,NETLIST,WORK_FOLDER) proves the synthesized netlist against the RTL,
+# $(call equivalence_layout,SYNTHESIZED,NETLIST,WORK_FOLDER) a layout's netlist against the synthesized one
+equivalence_rtl = tools/equivalence.sh rtl $(1) $(2)
+equivalence_layout = tools/equivalence.sh layout $(1) $(2) $(3)
