@@ -359,21 +359,24 @@ module tdec_crossbar #(
   // contention rules, checked in simulation only
 `ifndef SYNTHESIS
   always @(posedge clk) begin
-    assert (!cfg_load || {cfg_b, 3'b000} == cfg_k)
-      else $error("cfg_b %0d is not K/8 for K %0d", cfg_b, cfg_k);
-    for (int b = 0; b < BANKS; b++) begin
-      automatic int readers = 0;
-      automatic int writers = 0;
-      for (int e = 0; e < ENGINES; e++) begin
-        readers += int'(rd_bank[8*e + b]);
-        writers += int'(wr_bank[8*e + b]);
+    // judged only out of reset: before the first reset the selects are still unknown
+    if (rst_n) begin
+      assert (!cfg_load || {cfg_b, 3'b000} == cfg_k)
+        else $error("cfg_b %0d is not K/8 for K %0d", cfg_b, cfg_k);
+      for (int b = 0; b < BANKS; b++) begin
+        automatic int readers = 0;
+        automatic int writers = 0;
+        for (int e = 0; e < ENGINES; e++) begin
+          readers += int'(rd_bank[8*e + b]);
+          writers += int'(wr_bank[8*e + b]);
+        end
+        assert (readers <= 1)
+          else $error("bank %0d port A selected by %0d engines", b, readers);
+        assert (writers <= 1)
+          else $error("bank %0d port B selected by %0d engines", b, writers);
+        assert (!(bank_a_en[b] && bank_b_en[b] && bank_a_addr[9*b +: 9] == bank_b_addr[9*b +: 9]))
+          else $error("bank %0d read and write on address %0d in one cycle", b, bank_a_addr[9*b +: 9]);
       end
-      assert (readers <= 1)
-        else $error("bank %0d port A selected by %0d engines", b, readers);
-      assert (writers <= 1)
-        else $error("bank %0d port B selected by %0d engines", b, writers);
-      assert (!(bank_a_en[b] && bank_b_en[b] && bank_a_addr[9*b +: 9] == bank_b_addr[9*b +: 9]))
-        else $error("bank %0d read and write on address %0d in one cycle", b, bank_a_addr[9*b +: 9]);
     end
   end
 `endif
