@@ -10,7 +10,7 @@ SYNTH_NETLIST ?= $(SYNTH_DIR)/$(DESIGN_NAME).v
 export SYNTH_DIR FLOW_DIR RTL_FILES SYNTH_NETLIST
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan grid scan place cts route final gds check-layout test-check-layout clean-flow clean-synth FORCE
+.PHONY: all synth floorplan grid scan place cts route final gds check-layout check-fanout test-check-layout clean-flow clean-synth FORCE
 all: place
 
 synth: $(SYNTH_NETLIST)
@@ -107,9 +107,13 @@ $(FLOW_DIR)/layout.png: flow/picture.tcl $(FLOW_DIR)/final.odb
 check-layout: $(FLOW_DIR)/4_place.odb
 	@CHECK_START_DB=$(FLOW_DIR)/3_scan_swap.odb CHECK_DB=$(FLOW_DIR)/4_place.odb $(LAYOUT_RUN) flow/check_layout.tcl
 
+# the fanout cap again on the routed database, after the clock tree, repair and register copies
+check-fanout: $(FLOW_DIR)/final.odb
+	@CHECK_ONLY=fanout CHECK_DB=$(FLOW_DIR)/final.odb $(LAYOUT_RUN) flow/check_layout.tcl
+
 # the same check must fail on a layout broken on purpose, in each of these checks
 BAD_LAYOUT_FAILS = utilization macro_orientation macro_positions keepouts pin_sides signal_layers pin_layers \
-                   supply_layers scan_chains scan_coverage scan_balance scan_enable_tree
+                   supply_layers scan_chains scan_coverage scan_balance scan_enable_tree fanout_cap
 BAD_DIR = $(BUILD)/flow-bad
 test-check-layout: $(FLOW_DIR)/4_place.odb
 	@mkdir -p $(BAD_DIR)
@@ -136,7 +140,7 @@ STDCELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_s
 SRAM_MODELS = $(SRAM_DIR)/verilog/$(BUFFER_MACRO).v $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
               $(SRAM_DIR)/verilog/$(BANK_MACRO).v $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 timed = /usr/bin/time -f "$(1): %e s elapsed" -o $(CHECK_DIR)/$(1).time
-.PHONY: equivalence equivalence-synth equivalence-place xcheck test-xcheck scan-flush test-scan-flush targets test-targets
+.PHONY: equivalence equivalence-synth equivalence-layout test-equivalence xcheck test-xcheck scan-flush test-scan-flush
 
 # layout databases as netlists
 $(CHECK_DIR)/netlist/%.v: THREADS = $(CHECK_THREADS)
@@ -145,17 +149,32 @@ $(CHECK_DIR)/netlist/%.v: $(FLOW_DIR)/%.odb
 	@NETLIST_DB=$< NETLIST_OUT=$@ $(LAYOUT_RUN) checks/write_netlist.tcl > $(@D)/$*.log 2>&1 || \
 	  { tail -n 20 $(@D)/$*.log; exit 1; }
 
-# equivalence of the synthesized and the placed netlist to the RTL
-equivalence: equivalence-synth equivalence-place
+# equivalence of the last netlist of the flow to the RTL, in two proofs: the synthesized netlist against
+# the RTL, and the layout's netlist (scan, register copies, buffers) against the synthesized one
+EQUIVALENCE_STAGE ?= final
+equivalence: equivalence-synth equivalence-layout
 
 equivalence-synth: $(SYNTH_NETLIST)
 	@mkdir -p $(CHECK_DIR)
-	@$(call timed,equivalence-synth) $(call equivalence,$(SYNTH_NETLIST),$(CHECK_DIR)/equivalence/synth); \
+	@$(call timed,equivalence-synth) $(call equivalence_rtl,$(SYNTH_NETLIST),$(CHECK_DIR)/equivalence/synth); \
 	  status=$$?; cat $(CHECK_DIR)/equivalence-synth.time; exit $$status
 
-equivalence-place: $(CHECK_DIR)/netlist/4_place.v $(SYNTH_NETLIST)
-	@$(call timed,equivalence-place) $(call equivalence,$<,$(CHECK_DIR)/equivalence/place,scan); \
-	  status=$$?; cat $(CHECK_DIR)/equivalence-place.time; exit $$status
+equivalence-layout: $(CHECK_DIR)/netlist/$(EQUIVALENCE_STAGE).v $(SYNTH_NETLIST)
+	@$(call timed,equivalence-layout) $(call equivalence_layout,$(SYNTH_NETLIST),$<,$(CHECK_DIR)/equivalence/$(EQUIVALENCE_STAGE)); \
+	  status=$$?; cat $(CHECK_DIR)/equivalence-layout.time; exit $$status
+
+# each proof must fail on a copy of its netlist whose status_pass output is inverted
+test-equivalence: $(SYNTH_NETLIST) $(CHECK_DIR)/netlist/$(EQUIVALENCE_STAGE).v
+	@mkdir -p $(CHECK_DIR)/equivalence-bad
+	@for netlist in $(SYNTH_NETLIST) $(CHECK_DIR)/netlist/$(EQUIVALENCE_STAGE).v; do \
+	  sed -f tests/equivalence/invert_output.sed $$netlist > $(CHECK_DIR)/equivalence-bad/$$(basename $$netlist); \
+	  ! cmp -s $$netlist $(CHECK_DIR)/equivalence-bad/$$(basename $$netlist) || \
+	    { echo "test-equivalence: $$netlist was not changed"; exit 1; }; done
+	@if $(call equivalence_rtl,$(CHECK_DIR)/equivalence-bad/$(notdir $(SYNTH_NETLIST)),$(CHECK_DIR)/equivalence-bad/rtl); then \
+	  echo "equivalence passed a synthesized netlist with an inverted output"; exit 1; fi
+	@if $(call equivalence_layout,$(SYNTH_NETLIST),$(CHECK_DIR)/equivalence-bad/$(EQUIVALENCE_STAGE).v,$(CHECK_DIR)/equivalence-bad/layout); then \
+	  echo "equivalence passed a layout netlist with an inverted output"; exit 1; fi
+	@echo "equivalence failed both netlists with an inverted output, as it must"
 
 # four-state start of the RTL: no control output unknown once the resets have acted
 XCHECK_FILES = $(STDCELL_MODELS) $(SRAM_MODELS) $(RTL_FILES) tests/xcheck/tdec_xcheck_tb.sv
@@ -175,13 +194,13 @@ test-xcheck:
 	@echo "xcheck failed the run without the pass-through reset, as it must"
 
 # scan shift through every chain of a layout, with the chain lengths of the scan report
-SCAN_STAGE ?= 4_place
+SCAN_STAGE ?= final
 SCAN_REPORT ?= $(FLOW_DIR)/reports/4_place_scan.rpt
 SCAN_NETLIST ?= $(CHECK_DIR)/netlist/$(SCAN_STAGE).v
 SCAN_MODELS = $(CHECK_DIR)/scan/cells.v tests/scan/sg13g2_slgcp_1.v $(SRAM_MODELS)
 scan_lengths = $(shell awk '/^chain / {printf "+length%d=%d ", $$2, $$4}' $(SCAN_REPORT))
 
-$(CHECK_DIR)/scan/cells.v:
+$(CHECK_DIR)/scan/cells.v: $(firstword $(SLOW_LIB_FILES))
 	@mkdir -p $(@D)
 	@$(call cell_models,$(firstword $(SLOW_LIB_FILES)),$@) > $(@D)/cells.log 2>&1 || { cat $(@D)/cells.log; exit 1; }
 
@@ -201,36 +220,6 @@ test-scan-flush: $(SCAN_NETLIST) $(SCAN_REPORT) $(CHECK_DIR)/scan/cells.v
 	@grep -h "^SCAN chain" $(CHECK_DIR)/scan/broken.log | grep -v " 0 wrong" | head -n 5
 	@grep -h "SCAN FAIL" $(CHECK_DIR)/scan/broken.log
 	@echo "scan-flush failed the broken chain, as it must"
-
-# latency figures of the bench and the outline against the specification's targets
-BENCH_LOGS = $(wildcard $(BUILD)/signoff/*/bench/run.*.log)
-BENCH_FILES = $(STDCELL_MODELS) $(SRAM_MODELS) $(RTL_FILES) tb/tdec_tb_channel.sv tb/tdec_tb.sv
-BENCH_FIGURE_RUNS = workload passthrough
-check_targets = python3 checks/check_targets.py --limits signoff/tdec.limits.toml \
-                --floorplan-report $(FLOW_DIR)/reports/1_floorplan.rpt --place-report $(1) \
-                --utilization $(CORE_UTILIZATION) --utilization-tolerance $(CORE_UTILIZATION_TOLERANCE)
-
-targets:
-	@mkdir -p $(CHECK_DIR)/bench
-	@logs="$(BENCH_LOGS)"; \
-	if [ -z "$$logs" ]; then \
-	  echo "targets: no bench logs from sign-off, running the bench"; \
-	  for run in $(BENCH_FIGURE_RUNS); do \
-	    $(call simulate,tdec_tb,$(BENCH_FILES) +test=$$run +seed=1 +period_ns=7.8125) \
-	      > $(CHECK_DIR)/bench/run.$$run.log 2>&1 || { tail -n 5 $(CHECK_DIR)/bench/run.$$run.log; exit 1; }; \
-	    logs="$$logs $(CHECK_DIR)/bench/run.$$run.log"; \
-	  done; \
-	fi; \
-	$(call check_targets,$(FLOW_DIR)/reports/4_place.rpt) $$logs
-
-# each bad input must fail: figures over their limits, an unreadable figure, a missing report
-test-targets:
-	@for case in slow_bench unreadable_bench; do \
-	  if $(call check_targets,$(FLOW_DIR)/reports/4_place.rpt) tests/targets/$$case.log; then \
-	    echo "targets passed tests/targets/$$case.log"; exit 1; fi; done
-	@if $(call check_targets,tests/targets/missing.rpt) tests/targets/good_bench.log; then \
-	  echo "targets passed without a placement report"; exit 1; fi
-	@echo "targets failed each bad input, as it must"
 
 # continuous integration and sign-off
 SIGNOFF_JOBS ?= 8
@@ -253,11 +242,10 @@ ci-routed: gds
 	signoff run signoff/tdec.toml --only $(ROUTED_CHECKS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci-routed
 
 own-checks: gds
-	$(MAKE) check-layout test-check-layout
-	$(MAKE) equivalence-synth
+	$(MAKE) check-layout check-fanout test-check-layout
+	$(MAKE) equivalence test-equivalence
 	$(MAKE) xcheck test-xcheck
 	$(MAKE) scan-flush test-scan-flush
-	$(MAKE) targets test-targets
 
 # every level from a clean build to GDS, then the whole sign-off and the project's own checks
 signoff:

@@ -11,8 +11,16 @@ proc verdict {name ok detail} {
   }
 }
 
+# CHECK_ONLY, when set, names the checks to run (the routed database is held to the fanout cap
+# alone); the others are listed as not run
+set ::only [expr {[info exists ::env(CHECK_ONLY)] ? $::env(CHECK_ONLY) : {}}]
+
 # a check that cannot run fails
 proc run_check {name body} {
+  if {[llength $::only] && $name ni $::only} {
+    puts "NOT RUN $name: not named in CHECK_ONLY"
+    return
+  }
   if {[catch {uplevel 1 $body} message]} {
     verdict $name 0 "could not run: $message"
   }

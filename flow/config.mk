@@ -28,9 +28,10 @@ export CORE_UTILIZATION_TOLERANCE = 1.5
 # die height over width, so that the long side runs east-west
 export CORE_ASPECT_RATIO = 0.625
 export CORE_MARGIN = 20
-# the outline in microns once it is fixed at RTL freeze, which overrides the three settings above
-export DIE_AREA =
-export CORE_AREA =
+# the outline in microns, fixed at RTL freeze from the measured cell area and the three settings above,
+# which it overrides from then on
+export DIE_AREA = 0 0 3145.44 1969.38
+export CORE_AREA = 20.16 22.68 3125.28 1946.70
 export PLACE_SITE = CoreSite
 export MACRO_PLACE_HALO = 10 10
 # bank pairs from west to east, pair e holding banks 2e and 2e+1

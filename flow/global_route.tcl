@@ -71,7 +71,8 @@ if {$congested} {
 }
 foreach side {max min} {
   if {[worst_slack -$side] < $::env(DETAILED_ROUTE_MIN_SLACK)} {
-    error "global route: worst [expr {$side eq "max" ? "setup" : "hold"}] slack [worst_slack -$side] ns is below $::env(DETAILED_ROUTE_MIN_SLACK) ns"
+    error [format "global route: worst %s slack %.3f ns is below %s ns" [expr {$side eq "max" ? "setup" : "hold"}] \
+      [worst_slack -$side] $::env(DETAILED_ROUTE_MIN_SLACK)]
   }
 }
 

@@ -120,7 +120,8 @@ foreach inst $over {
           [$copy findITerm $pin] connect [$iterm getNet]
         }
       }
-      set group_net [odb::dbNet_create $block "[$inst getName]_copy$group"]
+      # the net takes its own name: an instance and a net of one name clash in a flat netlist
+      set group_net [odb::dbNet_create $block "[$inst getName]_copy${group}_q"]
       [$copy findITerm Q] connect $group_net
       $copy setLocation [dbu $x] [dbu $y]
       $copy setPlacementStatus PLACED

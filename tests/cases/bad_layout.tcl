@@ -86,4 +86,21 @@ foreach inst [$block getInsts] {
   incr moved
 }
 
+# forty data pins of engine flops moved onto the output of one engine flop, past the fanout cap
+set driver NULL
+set moved 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isSequential] || ![string match u_engine1.* [$inst getName]]} continue
+  set data [$inst findITerm D]
+  if {$data eq "NULL" || [$data getNet] eq "NULL"} continue
+  if {$driver eq "NULL"} {
+    set driver [[$inst findITerm Q] getNet]
+    continue
+  }
+  if {$moved >= 40} break
+  $data disconnect
+  $data connect $driver
+  incr moved
+}
+
 write_db $::env(BAD_DB)
