@@ -25,3 +25,51 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pstrb", "apb_pprot"]
+reason = "the interface specification (APB slave) ignores the byte address bits 1 and 0, the write strobes (every write writes the whole register) and the protection type"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register has a field in bits 31 to 28; the interface specification (registers) says that bits not listed ignore writes"
+
+[[allow]]
+what = "unread_input"
+names = ["s_soft_tdata[6]", "s_soft_tdata[7]", "s_soft_tdata[14]", "s_soft_tdata[15]", "s_soft_tdata[22]", "s_soft_tdata[23]", "s_soft_tdata[30]", "s_soft_tdata[31]"]
+reason = "each byte of a soft-input beat carries one 6-bit soft value in its bits 5 to 0; the interface specification leaves bits 7 and 6 of each byte unused"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.u_core_side.cmd_ack", "u_apb.u_core_side.core_ready", "u_apb.u_core_side.status_req", "u_apb.u_slave.cmd_req", "u_apb.u_slave.settle[1]", "u_apb.u_slave.status_ack"]
+reason = "four-phase request and acknowledge of commands and status between apb_pclk and clk, and each side's ready state, each through a two-stage tdec_sync (specification, Clocks and resets)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.u_slave.cmd_hold_*"]
+reason = "command and configuration held in registers loaded with the request and unchanged until its acknowledge; the core side captures them when the synchronized request (u_sync_cmd_req) rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.u_core_side.status_hold_*"]
+reason = "a status copy held in registers loaded with the status request and unchanged until its acknowledge; the APB side copies it when the synchronized request (u_sync_status_req) rises"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset: asserted at once, released by the two-stage reset synchronizer u_core_reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["axi_aresetn"]
+modes = ["func"]
+reason = "pass-through reset: asserted at once, released by the two-stage reset synchronizer u_axi_reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_presetn"]
+modes = ["func"]
+reason = "APB reset: asserted at once, released by the two-stage reset synchronizer u_apb_reset"
