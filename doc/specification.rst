@@ -454,12 +454,15 @@ open, the resets come from the ports and every SRAM is disabled.
 Floorplan
 ---------
 
-The outline follows from the measured cell area. Utilization is standard-cell
-area, flops counted as the scan flops they become, over core area less the
-macro footprints, 63% at the start of placement. With 2.808 mm2 of cells and
-1.505 mm2 of macros the core is 3,105.12 by 1,920.24 um and the die, with a
-20 um margin, 3,145.44 by 1,965.60 um (6.18 mm2, aspect 1.600, long side east
-to west), inside the 7 mm2 slot.
+The outline was fixed at RTL freeze (see RTL freeze below) from the measured
+cell area. Utilization is standard-cell area, flops counted as the scan flops
+they become, over core area less the macro footprints, 63% at the start of
+placement. With 2.816 mm2 of cells and 1.505 mm2 of macros the core is
+3,105.12 by 1,924.02 um and the die, with margins of 20.16 um east and west
+and 22.68 um north and south (20 um rounded up to whole sites and rows),
+3,145.44 by 1,969.38 um (6.195 mm2,
+aspect 1.597, long side east to west), inside the 7 mm2 slot. The flow takes
+these figures as fixed die and core areas from the freeze on.
 
 * The eight banks stand in one row along the south edge, rotated so that
   their pin edge is vertical, as four pairs: bank 2e pins east, bank 2e+1 pins
@@ -468,7 +471,7 @@ to west), inside the 7 mm2 slot.
   starts 594 um from the west edge.
 * The two combining SRAMs lie unrotated at the north edge, west end, pins
   facing south.
-* The middle band, 1,043 um high, holds no macro from the west edge to the
+* The middle band, 1,047 um high, holds no macro from the west edge to the
   east edge.
 * Every macro has a 10 um halo.
 * The soft input and the AXI slave pins are on the west edge and the AXI
@@ -489,3 +492,22 @@ they run north to south and are joined to the Metal5 straps above them; on the
 rotated banks they run east to west and are joined to the TopMetal1 straps by
 stacked vias. The static drop limit is 3% of the supply on each rail, all of
 it at this level.
+
+RTL freeze
+----------
+
+The RTL is frozen from the commit that declares this section. The last
+changes before it, each from a report: no table read past its end and one
+writer for ``block_x`` in the loader (synthesis and simulator warnings), and
+the crossbar's contention assertions judged only out of reset (they fired on
+unknown selects before the first reset in a four-state start).
+
+At the freeze, the synthesized netlist holds 149,125 cells, 27,214 of them
+flops. At the start of placement, with every flop counted as its scan twin,
+the standard cells cover 2,815,602 um2 and the ten SRAMs 1,505,406 um2. At 63%
+utilization and 1.6:1 this gives the outline above: a die of 3,145.44 by
+1,969.38 um, 6.195 mm2, aspect 1.597.
+
+From the freeze on, every RTL change needs a reason from a report, a review
+or a failing test, named in its commit and in the run records.
+
