@@ -226,7 +226,7 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_OUT ?= $(BUILD)/signoff
 ROUTED_CHECKS = placement,macros,grid,routing,antenna,slack,constrained,sdc,exceptions
 
-.PHONY: ci ci-function ci-early ci-routed own-checks signoff signoff-run
+.PHONY: ci ci-function ci-early ci-routed own-checks signoff signoff-run power-sources
 
 ci: ci-function gds ci-early ci-routed own-checks
 
@@ -253,5 +253,10 @@ signoff:
 	$(MAKE) gds
 	$(MAKE) signoff-run own-checks
 
-signoff-run:
+signoff-run: power-sources
 	signoff run signoff/tdec.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/tdec
+
+# feed points of the static drop analysis, from the final DEF (committed, as the sign-off
+# configuration includes them)
+power-sources: $(FLOW_DIR)/final.def
+	python3 flow/power_sources.py $< signoff/tdec.power.toml

@@ -1,4 +1,4 @@
-include = "signoff/tdec.limits.toml"
+include = ["signoff/tdec.limits.toml", "signoff/tdec.power.toml"]
 design = "design.json"
 
 [files]
