@@ -493,6 +493,12 @@ rotated banks they run east to west and are joined to the TopMetal1 straps by
 stacked vias. The static drop limit is 3% of the supply on each rail, all of
 it at this level.
 
+The chip feeds the block from its TopMetal2 straps where they cross the
+block's TopMetal1 straps. The drop is judged with each TopMetal1 strap fed
+only at its two ends, at the north and south die edges (feed points written by
+``flow/power_sources.py``), so the chip must feed every strap of both rails at
+least there; each further crossing only lowers the drop.
+
 RTL freeze
 ----------
 
