@@ -13,6 +13,11 @@ first-placement       e6963fe  placement   +0.318  0.000  -0.329  0.098     --  
                                                                                  die 6.18 mm2
 first-route           0a2c21b  GDS         +0.599  0.000  +0.067  0         0    3.03 mm2 cells,
                                                                                  67.9% utilized
+freeze-signoff        888f8e2  sign-off    +0.452  0.000  +0.071  0         0    die 6.195 mm2,
+                                                                                 67.76% utilized
 ====================  =======  ==========  ======  =====  ======  ========  ===  ==============
 
 The synthesis slack is the synthesis tool's own estimate of the layout.
+``runs/signoff.csv`` holds the main figures of the last whole sign-off run,
+as written by ``signoff run --record``; the record check compares later runs
+with it.

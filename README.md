@@ -11,66 +11,88 @@ subsystem's 64-bit AXI4 link across the block through two register slices.
 ![Routed layout: the eight banks along the south edge in four facing pairs, the two combining SRAMs at the north-west, the clock tree over the core](doc/layout.png)
 
 The picture is drawn by `make gds` (`flow/picture.tcl`) from the final DEF of
-the flow at commit 12ec3c0: SRAMs, pins and the routed clock network, with
+the flow at commit 888f8e2: SRAMs, pins and the routed clock network, with
 signal and supply wires left out.
 
 ## Targets and results
 
-Figures come from the flow and the sign-off command at commit 12ec3c0,
-as named in the last column; `runs/` has the records.
+Figures come from the flow and the whole sign-off run on the layout built at
+commit 888f8e2 (`runs/freeze-signoff.rst`), except where the last column
+says otherwise.
 
 | target | specification | measured | from |
 | --- | --- | --- | --- |
-| core clock, setup at the slow corner | slack >= 0 at 7.8125 ns | +0.340 ns | sign-off slack check, routed layout |
-| hold at the slow and fast corners | slack >= 0 | +0.056 ns | sign-off slack check, routed layout |
-| half-iteration at K = 2,560 | <= 720 cycles | 699 cycles | bench run workload |
-| pass-through latency | exactly 2 cycles | 2 (least and most over every transfer) | bench runs passthrough and resets |
-| die aspect ratio | 1.55 to 1.65 | 1.600 | floorplan |
-| die area | <= 7 mm2 | 6.18 mm2 (3,145.44 x 1,965.60 um) | floorplan |
-| utilization at the start of placement | 63% | 63.00% | placement report |
-| cells | about 100,000 | 148,617 after synthesis | synthesis |
-| fanout of engine, loader and crossbar flops | <= 32 sink pins | 29, placed design | layout check |
-| router DRC, antennas | none | 0, 0 | routing and antenna checks |
-| signal layers | Metal1 to Metal5 | Metal2 to Metal5, Metal1 pin access | routing check |
-| coverage | 90% of lines and branches | 98.3% and 96.9% | sign-off coverage check |
+| core clock, setup | slack >= 0 at 7.8125 ns | +0.209 ns (functional mode, slow corner) | sign-off slack check, both modes, every corner |
+| hold | slack >= 0 | +0.059 ns (functional mode, fast corner) | sign-off slack check, both modes, every corner |
+| half-iteration at K = 2,560 | <= 720 cycles | 699 cycles | sign-off goals (bench FIGURE) |
+| pass-through latency | exactly 2 cycles | 2 (least and most over every transfer) | sign-off goals (bench FIGUREs) |
+| die aspect ratio | 1.55 to 1.65 | 1.597 | sign-off goals |
+| die area | <= 7 mm2 | 6.195 mm2 (3,145.44 x 1,969.38 um) | sign-off goals |
+| utilization at the start of placement | 63% | 63.00% | layout check |
+| cells | about 100,000 | 149,125 after synthesis | synthesis, sign-off size check |
+| fanout of engine, loader and crossbar flops | <= 32 sink pins | 29, routed database | `make check-fanout` |
+| signal layers | Metal1 to Metal5 | Metal2 to Metal5, Metal1 pin access | sign-off routing check |
+| router DRC, antennas | none | 0, 0 | sign-off routing and antenna checks |
+| static IR drop | 3% per rail | 0.44% VDD, 0.41% VSS, fed at the strap ends only | sign-off ir check |
+| power on the workload | no limit | 181 mW (typical corner, 128 MHz) | sign-off power check |
+| DRC of the GDS | clean, no waiver | 0 (862 rules, the extra rules included) | sign-off drc check |
+| LVS of the GDS | clean | 11 of 11 items | sign-off lvs check |
+| coverage | 90% of lines and branches | 98.6% and 97.3% | sign-off coverage check |
 | mutants | 85% of 30, 70% of 20 | 90% and 90% | sign-off mutant check |
-| static IR drop | 3% per rail | not measured | |
-| DRC and LVS of the GDS | clean | not run to the end | |
+| equivalence of the last netlist to the RTL | proved | proved in two steps | `make equivalence` |
 
 ## Status
 
-The design is **not signed off**. No whole run of the sign-off command has
-finished yet; the open items are listed in `signoff/pending` and below.
+The design is **not signed off**. The whole sign-off run at commit 888f8e2
+ended in SIGNOFF FAIL: 28 checks passed, five had nothing to judge, and the
+rtl check failed (2,495 of 22,803 registers and 738 SRAM inputs not shown
+equal to the RTL). The misses stand in `signoff/pending` with their figures.
 
-Closed, at commit 12ec3c0:
+The RTL is frozen, as the specification's section RTL freeze states.
+The cell area at the start of placement is 2,815,602 um2 (flops counted as
+their scan twins) next to 1,505,406 um2 of SRAMs, and 63% utilization at
+1.6:1 gives the fixed outline of 3,145.44 x 1,969.38 um (6.195 mm2). From now
+on every RTL change needs a reason from a report, a review or a failing test.
 
-- Function: the bench's ten runs pass bit-exact against the model, with
-  coverage and mutants above their bars, in CI.
-- Layout through GDS at full size (four engines, ten SRAMs): floorplan, grid,
-  scan with 16 chains, clock tree with the early SRAM branch, routing with no
-  router DRC and no antenna violation, fill, GDS.
-- The sign-off command's checks of placement, macros, grid, routing,
-  antennas, slack in both modes at every corner, electrical rules, clocks and
-  constraints pass on the routed layout.
-- Equivalence of the synthesized netlist to the RTL is proved; the
-  four-state simulation, the scan flush of every chain and the latency and
-  outline targets pass.
+Closed, at commit 888f8e2:
+
+- Function: the bench's ten runs pass bit-exact against the model on the RTL
+  and on the synthesized and final netlists (gate-level simulation from three
+  random starts and from all ones), with coverage and mutants above their
+  bars, in CI.
+- Layout through GDS at full size: floorplan, grid, 16 scan chains, clock tree
+  with the early SRAM branch, routing with no router DRC and no antenna
+  violation, fill, GDS.
+- Sign-off in both modes at every corner: slack, clocks, electrical rules,
+  constraints, exceptions, parasitics, placement, macros, grid, routing,
+  antennas, power, static drop, LVS, structure, crossings, and equivalence of
+  the final netlist to the synthesized one.
+- The project's own checks: the four-state start, the scan flush through
+  every chain of the routed netlist, the fanout cap on the routed database,
+  the floorplan and scan targets on the placed design, and the two-step
+  equivalence proof; each is seen to fail on a bad input.
 
 Open:
 
-- A whole sign-off run: two attempts ran out of the machine's memory while
-  other runs shared it. DRC, LVS, gate-level simulation, equivalence of the
-  final netlist, crossings, power and static IR drop therefore have no result
-  yet.
-- Equivalence of the placed netlist (scan flops, register copies, repair
-  buffers) to the RTL gave no answer within its time.
-- The RTL is not frozen yet; the outline above follows the measured area and
-  is fixed at the freeze.
+- The sign-off rtl check (final netlist against the RTL) leaves 4,931
+  registers of the RTL and 5,156 of the netlist without a partner, so 2,495
+  register next states and 738 SRAM inputs are not shown equal; the cause is
+  being traced in how the RTL reader and synthesis name registers. Until it
+  passes, the project's two proofs stand in: the synthesized netlist equals
+  the RTL (`make equivalence`), and the sign-off equiv check proves the final
+  netlist equal to the synthesized one. The run ended in SIGNOFF FAIL rather
+  than OPEN because this miss was listed in `signoff/pending` only after it.
+- The static drop is judged with the chip's feed assumed at both ends of
+  every TopMetal1 strap (specification, Power grid); the chip's
+  TopMetal2 straps are not placed yet.
+- Metal density is left to the chip's fill and was not checked.
 - The cell count is 1.5 times the planned 100,000, because the kit has no
   flip-flop with an enable and each held register costs a multiplexer; four
   engines stay, since two would break the 720-cycle half-iteration bound.
+  The locked limits plan 200,000 cells, not the 100,000 of the requirements
+  (listed in `signoff/pending`).
 
-The design is one level, so no flat timing script is needed: the sign-off
+The design is one level, so no flat-timing script is needed: the sign-off
 command's timing is the flat timing of the block.
 
 ## Building and testing
@@ -78,8 +100,10 @@ command's timing is the flat timing of the block.
 The test command is `make ci`, which `.ci/run` calls after installing the
 Debian packages it needs. It runs the model's self-test, the sign-off
 command's function checks (lock, design, bench, coverage, mutants), the flow
-at full size, the sign-off command's early checks on the placed design, the
-equivalence check and the project's own checks.
+at full size through GDS, the sign-off command's early checks on the placed
+design and its layout and timing checks on the routed one, the equivalence
+proofs of the last netlist, and the project's own checks, each also on a bad
+input.
 
 | command | result |
 | --- | --- |
@@ -88,8 +112,11 @@ equivalence check and the project's own checks.
 | `make synth` | synthesis, with cells, flops and area by unit in `build/synth/units.txt` |
 | `make place` | floorplan, power grid, scan, placement, each with a saved database |
 | `make check-layout` | holds the placed design to the floorplan and scan targets |
+| `make check-fanout` | holds the routed database to the fanout cap |
+| `make equivalence` | proves the synthesized netlist equal to the RTL and the final netlist equal to the synthesized one |
+| `make xcheck`, `make scan-flush` | four-state start of the RTL, scan shift through every chain of the routed netlist |
 | `make ci` | everything that CI runs |
-| `make signoff` | every stage from a clean checkout, then the whole sign-off |
+| `make signoff` | every stage from a clean checkout, then the whole sign-off and the project's own checks |
 
 `build/` is written by the flow and is not part of the repository; it may be a
 link to a cache folder.
