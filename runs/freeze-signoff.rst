@@ -102,8 +102,11 @@ Sign-off report, excerpts
 The worst setup slack is +0.209 ns (functional mode, slow corner, from a
 QPP generator's write offset to bank 6's write address) and the worst hold
 slack +0.059 ns (fast corner, a combining SRAM's data input). The flow's own
-timing had read +0.452 ns setup on the same layout; the 0.24 ns between the
-two was not traced in this run. Power on the workload is
+timing had read +0.452 ns setup on the same layout. The sign-off path runs
+through an ``a22oi_1``, a ``nand2_1`` and two ``inv_1`` that each drive 115 to
+172 fF of wire, with slews of 1.2 to 1.6 ns, where the slow corner's 12% more
+capacitance (max RC) costs most; the flow's own timing extracts nominal
+capacitance. This reading was not tested by a run. Power on the workload is
 181 mW at the typical corner (clock tree 36 mW, registers 93 mW, SRAMs
 32 mW). The drc check ran the kit's deck (862 rules, the extra rules
 included) and left metal density out, as it does for a block. The static
@@ -131,12 +134,36 @@ What failed
 The rtl check pairs registers of the final netlist with those of the RTL as
 its reader (Yosys with read_slang) elaborates it. 4,931 registers of the RTL
 and 5,156 of the netlist found no partner, so the next states that read them
-cannot be compared (2,482 unpaired, 61 undecided, 13 differing among the
-22,803), nor can 738 SRAM inputs. The unpaired names include registers in
-unpacked arrays, which the reader flattens into one vector
-(``u_cbuf.mem_din[0]`` to ``[127]``) while synthesis names them by element
-(``u_cbuf.mem_din[0][0]``), but also plain vectors such as
-``u_load.u_columns.s2_delta``, whose names agree; the cause is not settled.
+could not be compared (2,482 unpaired, 61 undecided and 13 differing among
+22,803), nor could 738 SRAM inputs. The names were traced afterwards:
+
+===============================================  =====  ==========================================
+cause                                            bits   examples
+===============================================  =====  ==========================================
+unpacked register array, flattened by the RTL    4,825  ``u_engine0.u_buffer.entry`` (432),
+reader with element 0 at the top, named by                ``u_load.pair_dest`` (384),
+element in the netlist                                    ``u_cbuf.mem_din`` (128, RTL ``[0]`` to
+                                                          ``[127]``, netlist ``[0][0]`` to ``[1][63]``)
+one-bit unpacked array: equal names, opposite       20  ``u_comb.slot_ok``, ``slot_fetched``,
+elements (RTL ``x[k]`` is element N-1-k)                  ``u_load.slot_alloc``
+packed register refused because it reads the        86  ``u_engine0.forward_valid`` copies,
+above                                                     ``check_valid``, ``ld_en``
+register copies made by the layout (netlist        225  ``u_engine0.u_control.buffer_write``
+only)                                                     copies
+===============================================  =====  ==========================================
+
+The 13 differing registers are ``slot_ok[0..3]`` (paired with the opposite
+element), ``check_valid`` (reads them) and the engines' ``forward_valid`` and
+``backward_valid`` copies (read unpaired buffer entries). With the registers
+paired by element and the copies by their source, a random comparison of next
+states on 2,048 states (reset synchronizers active and inactive, scan off)
+found every register, clock-gate enable and SRAM data input equal. That is
+simulation, not a proof, and its script is not part of the repository. No
+construct was seen that the RTL reader and synthesis read differently.
+
+The fix is to declare the register arrays packed (``logic [N-1:0][W-1:0]``),
+which both tools name alike, with this report as the RTL change's reason;
+whether the check then pairs the 225 register copies is still to be seen.
 The miss stands in ``signoff/pending`` as tdec:rtl:registers and
 tdec:rtl:macros. The run's verdict is FAIL because the rows were written
 after it.

@@ -76,12 +76,22 @@ Open:
 
 - The sign-off rtl check (final netlist against the RTL) leaves 4,931
   registers of the RTL and 5,156 of the netlist without a partner, so 2,495
-  register next states and 738 SRAM inputs are not shown equal; the cause is
-  being traced in how the RTL reader and synthesis name registers. Until it
-  passes, the project's two proofs stand in: the synthesized netlist equals
-  the RTL (`make equivalence`), and the sign-off equiv check proves the final
-  netlist equal to the synthesized one. The run ended in SIGNOFF FAIL rather
-  than OPEN because this miss was listed in `signoff/pending` only after it.
+  register next states and 738 SRAM inputs are not shown equal. The RTL
+  reader flattens unpacked register arrays with element 0 at the top, while
+  synthesis names them by element, and the layout's 225 register copies are
+  not paired (`runs/freeze-signoff.rst`). The planned fix is packed register
+  arrays in the RTL. Until then the project's two proofs stand in: the
+  synthesized netlist equals the RTL (`make equivalence`), and the sign-off
+  equiv check proves the final netlist equal to the synthesized one. The run
+  ended in SIGNOFF FAIL rather than OPEN because this miss was listed in
+  `signoff/pending` only after it.
+- Sign-off reads 0.24 ns less setup slack than the flow's own timing on the
+  same layout (+0.209 against +0.452 ns). Its worst path, into bank 6's
+  write address, runs through four small cells that drive 115 to 172 fF of
+  wire with slews of 1.2 to 1.6 ns, where the slow corner's 12% more
+  capacitance weighs most; the flow extracts nominal capacitance. This is a
+  reading of the report, not yet tested by a run; a tighter transition limit
+  in the flow's repair is the likely fix.
 - The static drop is judged with the chip's feed assumed at both ends of
   every TopMetal1 strap (specification, Power grid); the chip's
   TopMetal2 straps are not placed yet.
