@@ -15,6 +15,8 @@ first-route           0a2c21b  GDS         +0.599  0.000  +0.067  0         0   
                                                                                  67.9% utilized
 freeze-signoff        888f8e2  sign-off    +0.452  0.000  +0.071  0         0    die 6.195 mm2,
                                                                                  67.76% utilized
+wire-length-trial     4adb03c  GDS         +0.410  0.000  +0.095  0         0    68.85% utilized,
+                                                                                 not adopted
 ====================  =======  ==========  ======  =====  ======  ========  ===  ==============
 
 The synthesis slack is the synthesis tool's own estimate of the layout.

@@ -87,11 +87,10 @@ Open:
   `signoff/pending` only after it.
 - Sign-off reads 0.24 ns less setup slack than the flow's own timing on the
   same layout (+0.209 against +0.452 ns). Its worst path, into bank 6's
-  write address, runs through four small cells that drive 115 to 172 fF of
-  wire with slews of 1.2 to 1.6 ns, where the slow corner's 12% more
-  capacitance weighs most; the flow extracts nominal capacitance. This is a
-  reading of the report, not yet tested by a run; a tighter transition limit
-  in the flow's repair is the likely fix.
+  write address, runs through small cells driving long wires at high slew.
+  A trial with a 400 um wire-length limit for repair moved the worst path to
+  an AXI input port but gained only 6 ps and broke the slew limit on four
+  pins, so it was not adopted (`runs/wire-length-trial.rst`).
 - The static drop is judged with the chip's feed assumed at both ends of
   every TopMetal1 strap (specification, Power grid); the chip's
   TopMetal2 straps are not placed yet.
