@@ -508,9 +508,9 @@ writer for ``block_x`` in the loader (synthesis and simulator warnings), and
 the crossbar's contention assertions judged only out of reset (they fired on
 unknown selects before the first reset in a four-state start).
 
-At the freeze, the synthesized netlist holds 149,125 cells, 27,214 of them
-flops. At the start of placement, with every flop counted as its scan twin,
-the standard cells cover 2,815,602 um2 and the ten SRAMs 1,505,406 um2. At 63%
+At the freeze, the synthesized netlist holds 149,115 standard cells, 27,214
+of them flops, and the ten SRAMs. At the start of placement, with every flop
+counted as its scan twin, the standard cells cover 2,815,602 um2 and the ten SRAMs 1,505,406 um2. At 63%
 utilization and 1.6:1 this gives the outline above: a die of 3,145.44 by
 1,969.38 um, 6.195 mm2, aspect 1.597.
 
