@@ -510,9 +510,9 @@ unknown selects before the first reset in a four-state start).
 
 At the freeze, the synthesized netlist holds 149,115 standard cells, 27,214
 of them flops, and the ten SRAMs. At the start of placement, with every flop
-counted as its scan twin, the standard cells cover 2,815,602 um2 and the ten SRAMs 1,505,406 um2. At 63%
-utilization and 1.6:1 this gives the outline above: a die of 3,145.44 by
-1,969.38 um, 6.195 mm2, aspect 1.597.
+counted as its scan twin, the standard cells cover 2,815,602 um2 and the ten
+SRAMs 1,505,406 um2. At 63% utilization and 1.6:1 this gives the outline
+above: a die of 3,145.44 by 1,969.38 um, 6.195 mm2, aspect 1.597.
 
 From the freeze on, every RTL change needs a reason from a report, a review
 or a failing test, named in its commit and in the run records.
