@@ -723,10 +723,10 @@ module tdec (
     .hd_bit         (hd_bit)
   );
 
-  logic [95:0] alpha_end [NUM_ENGINES];
-  logic [95:0] beta_start [NUM_ENGINES];
-  logic [95:0] beta_tail1;
-  logic [95:0] beta_tail2;
+  logic [NUM_ENGINES-1:0][95:0] alpha_end;
+  logic [NUM_ENGINES-1:0][95:0] beta_start;
+  logic [95:0]                  beta_tail1;
+  logic [95:0]                  beta_tail2;
 
   tdec_engine #(
     .INDEX (0),

@@ -23,11 +23,11 @@ module tdec_combine_buffer (
   logic       clear_busy;
   logic [8:0] clear_addr;
 
-  logic [1:0]  mem_en;
-  logic [1:0]  mem_we;
-  logic [8:0]  mem_addr [2];
-  logic [63:0] mem_din  [2];
-  logic [63:0] mem_q    [2];
+  logic [1:0]       mem_en;
+  logic [1:0]       mem_we;
+  logic [1:0][8:0]  mem_addr;
+  logic [1:0][63:0] mem_din;
+  logic [1:0][63:0] mem_q;
 
   // clear sequence, both macros in parallel
   always_ff @(posedge clk or negedge rst_n) begin

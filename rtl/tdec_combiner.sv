@@ -49,14 +49,14 @@ module tdec_combiner (
   assign busy = clearing | active;
 
   // input stage
-  logic [23:0] fifo_data  [DEPTH];
-  logic [1:0]  fifo_rd;
-  logic [1:0]  fifo_wr;
-  logic [2:0]  fifo_count;
-  logic        accept;
-  logic        push;
-  logic        pop;
-  logic [2:0]  count_kept;
+  logic [DEPTH-1:0][23:0] fifo_data;
+  logic [1:0]             fifo_rd;
+  logic [1:0]             fifo_wr;
+  logic [2:0]             fifo_count;
+  logic                   accept;
+  logic                   push;
+  logic                   pop;
+  logic [2:0]             count_kept;
 
   assign accept = s_soft_tvalid & s_soft_tready;
   assign push   = accept & active;
@@ -154,29 +154,29 @@ module tdec_combiner (
   );
 
   // line slots: the current word, the next word and two prefetched words
-  logic [9:0]  slot_word    [SLOTS];
-  logic [8:0]  slot_group   [SLOTS];
-  logic [7:0]  slot_mask    [SLOTS];
-  logic [63:0] slot_data    [SLOTS];
-  logic        slot_fetch   [SLOTS];
-  logic        slot_fetched [SLOTS];
-  logic        slot_dirty   [SLOTS];
-  logic        slot_ok      [SLOTS];
-  logic [1:0]  head;
-  logic [2:0]  count;
+  logic [SLOTS-1:0][9:0]  slot_word;
+  logic [SLOTS-1:0][8:0]  slot_group;
+  logic [SLOTS-1:0][7:0]  slot_mask;
+  logic [SLOTS-1:0][63:0] slot_data;
+  logic [SLOTS-1:0]       slot_fetch;
+  logic [SLOTS-1:0]       slot_fetched;
+  logic [SLOTS-1:0]       slot_dirty;
+  logic [SLOTS-1:0]       slot_ok;
+  logic [1:0]             head;
+  logic [2:0]             count;
 
   // read returns, three cycles after the request
-  logic [2:0] arrive_valid [2];
-  logic [1:0] arrive_slot  [2][3];
+  logic [1:0][2:0]      arrive_valid;
+  logic [1:0][2:0][1:0] arrive_slot;
 
   // placement to add
-  logic        add_valid;
-  logic [1:0]  add_slot   [2];
-  logic [1:0]  add_par;
-  logic [1:0]  add_retire;
-  logic [15:0] add_sel;
-  logic [1:0]  add_index  [16];
-  logic [7:0]  add_value  [4];
+  logic             add_valid;
+  logic [1:0][1:0]  add_slot;
+  logic [1:0]       add_par;
+  logic [1:0]       add_retire;
+  logic [15:0]      add_sel;
+  logic [15:0][1:0] add_index;
+  logic [3:0][7:0]  add_value;
 
   // checkpoint and snapshot
   logic        armed;

@@ -16,14 +16,14 @@ module tdec_combiner_sequence (
 );
 
   // per-block sizes
-  logic [9:0] last_word;
-  logic [9:0] parity_word;
-  logic [9:0] start_word;
-  logic [2:0] start_lane;
-  logic [7:0] start_offset;
-  logic [5:0] start_column;
-  logic [9:0] step_sys     [5];
-  logic [9:0] step_par     [5];
+  logic [9:0]      last_word;
+  logic [9:0]      parity_word;
+  logic [9:0]      start_word;
+  logic [2:0]      start_lane;
+  logic [7:0]      start_offset;
+  logic [5:0]      start_column;
+  logic [4:0][9:0] step_sys;
+  logic [4:0][9:0] step_par;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

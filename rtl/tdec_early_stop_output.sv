@@ -15,10 +15,10 @@ module tdec_early_stop_output (
 
   // four entries ahead of the output register, so the producer can run at
   // one beat a cycle while deciding from registered state only
-  logic [32:0] entry [4];
-  logic [1:0]  write_pointer;
-  logic [1:0]  read_pointer;
-  logic        pop;
+  logic [3:0][32:0] entry;
+  logic [1:0]       write_pointer;
+  logic [1:0]       read_pointer;
+  logic             pop;
 
   assign pop = (count != 3'd0) && (!m_dec_tvalid || m_dec_tready);
 

@@ -24,12 +24,12 @@ module tdec_engine_buffer (
   output logic [7:0]  forward_b
 );
 
-  logic [17:0] stage [3];
-  logic [17:0] entry [48];
-  logic [17:0] column_word [3];
-  logic [17:0] backward_word;
-  logic [17:0] forward_word;
-  logic [8:0]  sum;
+  logic [2:0][17:0]  stage;
+  logic [47:0][17:0] entry;
+  logic [17:0]       column_word [3];
+  logic [17:0]       backward_word;
+  logic [17:0]       forward_word;
+  logic [8:0]        sum;
 
   assign sum = {in_sys[7], in_sys} + {in_apriori[7], in_apriori};
 

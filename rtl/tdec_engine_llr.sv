@@ -23,8 +23,8 @@ module tdec_engine_llr (
   logic               valid_1;
   logic        [8:0]  a_1;
   logic        [7:0]  b_1;
-  logic        [11:0] alpha_relative [1:7];
-  logic        [11:0] beta_relative [1:7];
+  logic        [7:1][11:0] alpha_relative;
+  logic        [7:1][11:0] beta_relative;
   logic signed [12:0] alpha_term [8];
   logic signed [12:0] beta_term [8];
 
@@ -32,7 +32,8 @@ module tdec_engine_llr (
   logic        [8:0]  a_2;
   logic signed [13:0] b_2;
   logic signed [12:0] pair_max [2][2][2];
-  logic signed [12:0] pair_max_q [2][2][2];
+  // elements of a packed array are unsigned, so the registered metrics are read through $signed
+  logic        [1:0][1:0][1:0][12:0] pair_max_q;
 
   logic               valid_3;
   logic        [8:0]  a_3;
@@ -40,7 +41,7 @@ module tdec_engine_llr (
   logic signed [13:0] group_parity [2];
   logic signed [14:0] group_compare [2];
   logic signed [13:0] metric_max [2];
-  logic signed [13:0] metric_max_q [2];
+  logic        [1:0][13:0] metric_max_q;
 
   logic signed [14:0] extrinsic;
   logic signed [15:0] decision;
@@ -125,7 +126,7 @@ module tdec_engine_llr (
   // stage 3: group maxima, parity value added to the p = 0 group
   for (genvar u = 0; u < 2; u++) begin : metric
     for (genvar p = 0; p < 2; p++) begin : group
-      assign group_max[u][p] = (pair_max_q[u][p][0] >= pair_max_q[u][p][1])
+      assign group_max[u][p] = ($signed(pair_max_q[u][p][0]) >= $signed(pair_max_q[u][p][1]))
                              ? pair_max_q[u][p][0]
                              : pair_max_q[u][p][1];
     end
@@ -150,8 +151,8 @@ module tdec_engine_llr (
   end
 
   // stage 4: Le = M(0) - M(1), floor(3 Le / 4) saturated, hard decision A + Le < 0
-  assign extrinsic = metric_max_q[0] - metric_max_q[1];
-  assign decision = 16'($signed(a_3)) + 16'(metric_max_q[0]) - 16'(metric_max_q[1]);
+  assign extrinsic = $signed(metric_max_q[0]) - $signed(metric_max_q[1]);
+  assign decision = 16'($signed(a_3)) + 16'($signed(metric_max_q[0])) - 16'($signed(metric_max_q[1]));
 
   // the result leaves -127 to 127 exactly when Le >= 171 or Le <= -170,
   // and inside that range bits 9:2 of 3 Le are floor(3 Le / 4)

@@ -8,8 +8,8 @@ module tdec_engine_store (
   output logic [83:0] normalized
 );
 
-  logic [83:0] beta_relative;
-  logic [83:0] entry [16];
+  logic [83:0]       beta_relative;
+  logic [15:0][83:0] entry;
 
   // beta(s) - beta(0) modulo 4096 for states 1 to 7
   for (genvar s = 0; s < 7; s++) begin : state

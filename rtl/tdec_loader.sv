@@ -58,13 +58,13 @@ module tdec_loader (
   end
 
   // per-block constants, prepared while the buffer clears
-  logic [11:0] block_g     [5];
-  logic [11:0] block_delta;
+  logic [4:0][11:0] block_g;
+  logic [11:0]      block_delta;
   logic [11:0]      block_d2, block_2d2, block_3d2, block_6d2;
   logic [11:0]      block_4d2, block_8d2, block_12d2, block_16d2;
   logic [11:0]      block_32d2, block_48d2, block_64d2, block_96d2, block_256d2, block_x16;
-  logic [11:0]      block_step [6];
-  logic [11:0]      block_x    [5];
+  logic [5:0][11:0] block_step;
+  logic [4:0][11:0] block_x;
   logic [32*12-1:0] table_q;
 
   tdec_loader_setup u_setup (
@@ -141,11 +141,11 @@ module tdec_loader (
   assign b_next = group_add(b_start, b_count, group_count);
 
   // the combiner asks whether its next two words have been read into the queue
-  logic [1:0] check_in;
-  logic [1:0] demand_valid;
-  logic [8:0] demand_group [2];
-  logic       finished_valid;
-  logic [8:0] finished_group;
+  logic [1:0]      check_in;
+  logic [1:0]      demand_valid;
+  logic [1:0][8:0] demand_group;
+  logic            finished_valid;
+  logic [8:0]      finished_group;
 
   function automatic logic in_regions(input logic [8:0] g, input logic [8:0] sa, input logic [9:0] na,
                                       input logic bact, input logic [8:0] sb, input logic [9:0] nb,
@@ -160,21 +160,21 @@ module tdec_loader (
   end
 
   // group slots of the queue
-  logic       slot_alloc   [GROUPS];
-  logic [8:0] slot_group   [GROUPS];
-  logic       slot_sys     [GROUPS];
-  logic [1:0] alloc_ptr;
-  logic       half_parity  [HALVES];
-  logic       half_placed  [HALVES];
-  logic [7:0] half_pending [HALVES];
+  logic [GROUPS-1:0]      slot_alloc;
+  logic [GROUPS-1:0][8:0] slot_group;
+  logic [GROUPS-1:0]      slot_sys;
+  logic [1:0]             alloc_ptr;
+  logic [HALVES-1:0]      half_parity;
+  logic [HALVES-1:0]      half_placed;
+  logic [HALVES-1:0][7:0] half_pending;
 
-  logic [7:0]  pair_sys      [HALVES][4];
-  logic [7:0]  pair_parity1  [HALVES][4];
-  logic [1:0]  pair_kind     [HALVES][4];
-  logic [11:0] pair_dest     [HALVES][4];
-  logic [7:0]  parity2_value [HALVES][4];
-  logic [1:0]  parity2_kind  [HALVES][4];
-  logic [11:0] parity2_dest  [HALVES][4];
+  logic [HALVES-1:0][3:0][7:0]  pair_sys;
+  logic [HALVES-1:0][3:0][7:0]  pair_parity1;
+  logic [HALVES-1:0][3:0][1:0]  pair_kind;
+  logic [HALVES-1:0][3:0][11:0] pair_dest;
+  logic [HALVES-1:0][3:0][7:0]  parity2_value;
+  logic [HALVES-1:0][3:0][1:0]  parity2_kind;
+  logic [HALVES-1:0][3:0][11:0] parity2_dest;
 
   // group g is read as systematic word g and parity words 4R + 2g and 4R + 2g + 1
   logic       read_active;
@@ -271,9 +271,9 @@ module tdec_loader (
   end
 
   // read returns
-  logic [2:0] arrive_valid [2];
-  logic [1:0] arrive_slot  [2][3];
-  logic [2:0] arrive_sys   [2];
+  logic [1:0][2:0]      arrive_valid;
+  logic [1:0][2:0][1:0] arrive_slot;
+  logic [1:0][2:0]      arrive_sys;
 
   // walker fill
   logic [2:0]  fill_half_slot;
@@ -298,7 +298,7 @@ module tdec_loader (
   logic signed [12:0] column_index;
   logic [11:0]        column_base;
   logic [11:0]        column_q;
-  logic [11:0]        column_m          [4];
+  logic [3:0][11:0]   column_m;
   logic               column_take;
   logic               walk_stop;
 
@@ -377,14 +377,14 @@ module tdec_loader (
 
   // Lanes 0 to 3 carry systematic and parity 1 of one step, lanes 4 to 7 parity 2. The pointers
   // are one-hot and a second copy selects the values, to keep the load of each flop small.
-  logic [HALVES-1:0] lane_ptr      [8];
-  logic [HALVES-1:0] lane_ptr_copy [8];
-  logic              lane_ready    [8];
-  logic [1:0]        lane_kind     [8];
-  logic [11:0]       lane_dest     [8];
-  logic [15:0]       lane_value    [8];
-  logic              lane_pop      [8];
-  logic [7:0]        lane_grant;
+  logic [7:0][HALVES-1:0] lane_ptr;
+  logic [7:0][HALVES-1:0] lane_ptr_copy;
+  logic                   lane_ready    [8];
+  logic [1:0]             lane_kind     [8];
+  logic [11:0]            lane_dest     [8];
+  logic [15:0]            lane_value    [8];
+  logic                   lane_pop      [8];
+  logic [7:0]             lane_grant;
 
   always_comb begin
     for (int l = 0; l < 8; l++) begin
@@ -419,9 +419,9 @@ module tdec_loader (
   end
 
   // one write per bank and cycle, rotating over the lanes
-  logic [2:0] bank_prio [8];
-  logic [2:0] bank_pick [8];
-  logic [7:0] bank_hit;
+  logic [7:0][2:0] bank_prio;
+  logic [2:0]      bank_pick [8];
+  logic [7:0]      bank_hit;
 
   always_comb begin
     lane_grant = '0;
@@ -455,7 +455,7 @@ module tdec_loader (
   end
 
   // a parity-2 write carries its value in the low byte, which is also driven onto byte 2
-  logic [15:0] ld_value [8];
+  logic [7:0][15:0] ld_value;
 
   always_comb begin
     for (int b = 0; b < 8; b++) begin
@@ -463,10 +463,10 @@ module tdec_loader (
     end
   end
 
-  logic [7:0] tail_d0 [4];
-  logic [7:0] tail_d1 [4];
-  logic [7:0] tail_d2 [4];
-  logic       nonzero;
+  logic [3:0][7:0] tail_d0;
+  logic [3:0][7:0] tail_d1;
+  logic [3:0][7:0] tail_d2;
+  logic            nonzero;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -9,14 +9,14 @@ module tdec_loader_columns (
   input  logic [4:0]         cfg_nd,
   input  logic [8:0]         cfg_b,
 
-  input  logic [11:0]        block_g     [5],
+  input  logic [4:0][11:0]   block_g,
   input  logic [11:0]        block_delta,
   input  logic [11:0]        block_d2,
   input  logic [11:0]        block_2d2,
   input  logic [11:0]        block_3d2,
   input  logic [11:0]        block_6d2,
-  input  logic [11:0]        block_step  [6],
-  input  logic [11:0]        block_x     [5],
+  input  logic [5:0][11:0]   block_step,
+  input  logic [4:0][11:0]   block_x,
   input  logic [32*12-1:0]   table_q,
 
   output logic               row_valid,
@@ -27,12 +27,12 @@ module tdec_loader_columns (
   output logic signed [12:0] column_index,
   output logic [11:0]        column_base,
   output logic [11:0]        column_q,
-  output logic [11:0]        column_m   [4],
+  output logic [3:0][11:0]   column_m,
   input  logic               column_take
 );
 
-  logic [8:0]  depth;
-  logic [11:0] multiple [7];
+  logic [8:0]       depth;
+  logic [6:0][11:0] multiple;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

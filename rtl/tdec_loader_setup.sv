@@ -8,7 +8,7 @@ module tdec_loader_setup (
   input  logic [11:0]      cfg_f1,
   input  logic [11:0]      cfg_f2,
 
-  output logic [11:0]      block_g     [5],
+  output logic [4:0][11:0] block_g,
   output logic [11:0]      block_delta,
   output logic [11:0]      block_d2,
   output logic [11:0]      block_2d2,
@@ -24,8 +24,8 @@ module tdec_loader_setup (
   output logic [11:0]      block_96d2,
   output logic [11:0]      block_256d2,
   output logic [11:0]      block_x16,
-  output logic [11:0]      block_step  [6],
-  output logic [11:0]      block_x     [5],
+  output logic [5:0][11:0] block_step,
+  output logic [4:0][11:0] block_x,
   output logic [32*12-1:0] table_q
 );
 
@@ -62,21 +62,21 @@ module tdec_loader_setup (
 
   phase_t      phase;
   phase_t      phase_copy;
-  logic [5:0]  pc;
-  logic [4:0]  bit_index;
-  logic [11:0] block_x_r [1:4];
-  logic        bit_half;
-  logic [8:0]  depth;
-  logic [11:0] acc;
-  logic [11:0] f1_mixed;
-  logic [11:0] f2_mixed;
-  logic [11:0] q;
-  logic [11:0] q_copy;
-  logic [4:0]  table_index;
-  logic [11:0] g;
-  logic [11:0] f2_double;
-  logic [11:0] table_r        [32];
-  logic        convert_second;
+  logic [5:0]        pc;
+  logic [4:0]        bit_index;
+  logic [4:1][11:0]  block_x_r;
+  logic              bit_half;
+  logic [8:0]        depth;
+  logic [11:0]       acc;
+  logic [11:0]       f1_mixed;
+  logic [11:0]       f2_mixed;
+  logic [11:0]       q;
+  logic [11:0]       q_copy;
+  logic [4:0]        table_index;
+  logic [11:0]       g;
+  logic [11:0]       f2_double;
+  logic [31:0][11:0] table_r;
+  logic              convert_second;
 
   // one program step: operation, operand, destination
   typedef struct packed {

@@ -1,16 +1,16 @@
 module tdec_loader_tail (
-  input  logic        clk,
-  input  logic        rst_n,
+  input  logic            clk,
+  input  logic            rst_n,
 
-  input  logic        start,
-  input  logic        stop,
-  input  logic [7:0]  tail_d0 [4],
-  input  logic [7:0]  tail_d1 [4],
-  input  logic [7:0]  tail_d2 [4],
+  input  logic            start,
+  input  logic            stop,
+  input  logic [3:0][7:0] tail_d0,
+  input  logic [3:0][7:0] tail_d1,
+  input  logic [3:0][7:0] tail_d2,
 
-  output logic        done,
-  output logic [95:0] beta_tail1,
-  output logic [95:0] beta_tail2
+  output logic            done,
+  output logic [95:0]     beta_tail1,
+  output logic [95:0]     beta_tail2
 );
 
   localparam logic [11:0] KNOWN_PENALTY = 12'hE00;

@@ -6,7 +6,7 @@ module tdec_loader_walker (
   input  logic [6:0]         cfg_r,
   input  logic [11:0]        cfg_k,
   input  logic [8:0]         cfg_b,
-  input  logic [11:0]        block_x     [5],
+  input  logic [4:0][11:0]   block_x,
   input  logic [11:0]        block_x16,
   input  logic [11:0]        block_4d2,
   input  logic [11:0]        block_8d2,
@@ -39,7 +39,7 @@ module tdec_loader_walker (
   input  logic signed [12:0] column_index,
   input  logic [11:0]        column_base,
   input  logic [11:0]        column_q,
-  input  logic [11:0]        column_m   [4],
+  input  logic [3:0][11:0]   column_m,
   output logic               column_take
 );
 
@@ -56,12 +56,12 @@ module tdec_loader_walker (
   } mode_t;
 
   // the size registers feed every adder and compare, so groups of them have copies of their own
-  logic [8:0]  depth      [3];
-  logic [6:0]  rows;
-  logic [6:0]  rows_copy;
-  logic [11:0] size;
-  logic [11:0] size_copy;
-  logic [8:0]  last_group;
+  logic [2:0][8:0] depth;
+  logic [6:0]      rows;
+  logic [6:0]      rows_copy;
+  logic [11:0]     size;
+  logic [11:0]     size_copy;
+  logic [8:0]      last_group;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -102,19 +102,19 @@ module tdec_loader_walker (
   logic signed [12:0] index_base;
   logic [11:0]        base;
   logic [11:0]        q;
-  logic [11:0]        m          [4];
+  logic [3:0][11:0]   m;
   logic [3:0]         pend;
 
   logic column_ready;
   assign column_ready = column_valid & (column_j == column + 5'd1);
 
   // lanes of the step in the current and in the next column, registered with the state
-  logic [3:0] class_current;
-  logic [3:0] class_next;
-  logic [3:0] class_next_copy [3];
-  logic       crosses;
-  logic [3:0] in_current;
-  logic [3:0] in_next;
+  logic [3:0]      class_current;
+  logic [3:0]      class_next;
+  logic [2:0][3:0] class_next_copy;
+  logic            crosses;
+  logic [3:0]      in_current;
+  logic [3:0]      in_next;
 
   assign in_current = pend & class_current;
   assign in_next    = pend & class_next & {4{column_ready}};
