@@ -517,3 +517,13 @@ above: a die of 3,145.44 by 1,969.38 um, 6.195 mm2, aspect 1.597.
 From the freeze on, every RTL change needs a reason from a report, a review
 or a failing test, named in its commit and in the run records.
 
+Changes after the freeze:
+
+=====================================  ============================================
+change                                 reason
+=====================================  ============================================
+register arrays declared packed, with  the sign-off rtl check could not pair 4,931
+the same element numbering             registers of the RTL, whose reader flattens
+                                       unpacked arrays in the opposite order
+=====================================  ============================================
+
