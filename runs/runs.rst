@@ -17,6 +17,8 @@ freeze-signoff        888f8e2  sign-off    +0.452  0.000  +0.071  0         0   
                                                                                  67.76% utilized
 wire-length-trial     4adb03c  GDS         +0.410  0.000  +0.095  0         0    68.85% utilized,
                                                                                  not adopted
+packed-signoff        3007554  sign-off    +0.476  0.000  +0.072  0         0    die 6.195 mm2,
+                                                                                 67.90% utilized
 ====================  =======  ==========  ======  =====  ======  ========  ===  ==============
 
 The synthesis slack is the synthesis tool's own estimate of the layout.

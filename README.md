@@ -11,30 +11,30 @@ subsystem's 64-bit AXI4 link across the block through two register slices.
 ![Routed layout: the eight banks along the south edge in four facing pairs, the two combining SRAMs at the north-west, the clock tree over the core](doc/layout.png)
 
 The picture is drawn by `make gds` (`flow/picture.tcl`) from the final DEF of
-the flow at commit 888f8e2: SRAMs, pins and the routed clock network, with
+the flow at commit 3007554: SRAMs, pins and the routed clock network, with
 signal and supply wires left out.
 
 ## Targets and results
 
 Figures come from the flow and the whole sign-off run on the layout built at
-commit 888f8e2 (`runs/freeze-signoff.rst`), except where the last column
+commit 3007554 (`runs/packed-signoff.rst`), except where the last column
 says otherwise.
 
 | target | specification | measured | from |
 | --- | --- | --- | --- |
-| core clock, setup | slack >= 0 at 7.8125 ns | +0.209 ns (functional mode, slow corner) | sign-off slack check, both modes, every corner |
-| hold | slack >= 0 | +0.059 ns (functional mode, fast corner) | sign-off slack check, both modes, every corner |
+| core clock, setup | slack >= 0 at 7.8125 ns | +0.356 ns (functional mode, slow corner) | sign-off slack check, both modes, every corner |
+| hold | slack >= 0 | +0.059 ns (fast corner) | sign-off slack check, both modes, every corner |
 | half-iteration at K = 2,560 | <= 720 cycles | 699 cycles | sign-off goals (bench FIGURE) |
 | pass-through latency | exactly 2 cycles | 2 (least and most over every transfer) | sign-off goals (bench FIGUREs) |
 | die aspect ratio | 1.55 to 1.65 | 1.597 | sign-off goals |
 | die area | <= 7 mm2 | 6.195 mm2 (3,145.44 x 1,969.38 um) | sign-off goals |
-| utilization at the start of placement | 63% | 63.00% | layout check |
-| cells | about 100,000 | 149,115 standard cells and 10 SRAMs after synthesis | sign-off size check |
+| utilization at the start of placement | 63% | 63.04% (outline fixed at freeze) | layout check |
+| cells | about 100,000 | 149,296 standard cells and 10 SRAMs after synthesis | sign-off size check |
 | fanout of engine, loader and crossbar flops | <= 32 sink pins | 29, routed database | `make check-fanout` |
 | signal layers | Metal1 to Metal5 | Metal2 to Metal5, Metal1 pin access | sign-off routing check |
 | router DRC, antennas | none | 0, 0 | sign-off routing and antenna checks |
-| static IR drop | 3% per rail | 0.44% VDD, 0.41% VSS, fed at the strap ends only | sign-off ir check |
-| power on the workload | no limit | 181 mW (typical corner, 128 MHz) | sign-off power check |
+| static IR drop | 3% per rail | 0.49% VDD, 0.40% VSS, fed at the strap ends only | sign-off ir check |
+| power on the workload | no limit | 183 mW (typical corner, 128 MHz) | sign-off power check |
 | DRC of the GDS | clean, no waiver | 0 (862 rules, the extra rules included) | sign-off drc check |
 | LVS of the GDS | clean | 11 of 11 items | sign-off lvs check |
 | coverage | 90% of lines and branches | 98.6% and 97.3% | sign-off coverage check |
@@ -43,18 +43,22 @@ says otherwise.
 
 ## Status
 
-The design is **not signed off**. The whole sign-off run at commit 888f8e2
-ended in SIGNOFF FAIL: 28 checks passed, five had nothing to judge, and the
-rtl check failed (2,495 of 22,803 registers and 738 SRAM inputs not shown
-equal to the RTL). The misses stand in `signoff/pending` with their figures.
+The whole sign-off run on the layout of commit 3007554 ended in **SIGNOFF
+PASS**: 29 checks passed in both modes at every corner, and five had nothing
+to judge (frozen, rebuilt, levels, faults, record). It ran on a layout built
+from an empty build folder (`make gds`), and the project's own checks passed
+in CI on a clean clone of the same commit. `make signoff` runs these steps in
+one command; it has not been run as one command at this commit.
 
-The RTL is frozen, as the specification's section RTL freeze states.
-The cell area at the start of placement is 2,815,602 um2 (flops counted as
-their scan twins) next to 1,505,406 um2 of SRAMs, and 63% utilization at
-1.6:1 gives the fixed outline of 3,145.44 x 1,969.38 um (6.195 mm2). From now
-on every RTL change needs a reason from a report, a review or a failing test.
+The RTL is frozen, as the specification's section RTL freeze states. The
+cell area at the start of placement was 2,815,602 um2 at the freeze (flops
+counted as their scan twins) next to 1,505,406 um2 of SRAMs, and 63%
+utilization at 1.6:1 gave the fixed outline of 3,145.44 x 1,969.38 um
+(6.195 mm2). One RTL change followed, with its reason from a report: the
+register arrays are declared packed, so that the sign-off rtl check can pair
+their bits (`runs/freeze-signoff.rst`, `runs/packed-signoff.rst`).
 
-Closed, at commit 888f8e2:
+Closed, at commit 3007554:
 
 - Function: the bench's ten runs pass bit-exact against the model on the RTL
   and on the synthesized and final netlists (gate-level simulation from three
@@ -65,8 +69,9 @@ Closed, at commit 888f8e2:
   violation, fill, GDS.
 - Sign-off in both modes at every corner: slack, clocks, electrical rules,
   constraints, exceptions, parasitics, placement, macros, grid, routing,
-  antennas, power, static drop, LVS, structure, crossings, and equivalence of
-  the final netlist to the synthesized one.
+  antennas, power, static drop, DRC (862 rules, 0 findings), LVS, structure, crossings, equivalence
+  of the final netlist to the synthesized one, and the final netlist against
+  the RTL (rtl: 27,575 of 27,576 registers proved, one left to random runs).
 - The project's own checks: the four-state start, the scan flush through
   every chain of the routed netlist, the fanout cap on the routed database,
   the floorplan and scan targets on the placed design, and the two-step
@@ -74,26 +79,13 @@ Closed, at commit 888f8e2:
 
 Open:
 
-- The sign-off rtl check (final netlist against the RTL) leaves 4,931
-  registers of the RTL and 5,156 of the netlist without a partner, so 2,495
-  register next states and 738 SRAM inputs are not shown equal. The RTL
-  reader flattens unpacked register arrays with element 0 at the top, while
-  synthesis names them by element, and the layout's 225 register copies are
-  not paired (`runs/freeze-signoff.rst`). The planned fix is packed register
-  arrays in the RTL. Until then the project's two proofs stand in: the
-  synthesized netlist equals the RTL (`make equivalence`), and the sign-off
-  equiv check proves the final netlist equal to the synthesized one. The run
-  ended in SIGNOFF FAIL rather than OPEN because this miss was listed in
-  `signoff/pending` only after it.
-- Sign-off reads 0.24 ns less setup slack than the flow's own timing on the
-  same layout (+0.209 against +0.452 ns). Its worst path, into bank 6's
-  write address, runs through small cells driving long wires at high slew.
-  A trial with a 400 um wire-length limit for repair moved the worst path to
-  an AXI input port but gained only 6 ps and broke the slew limit on four
-  pins, so it was not adopted (`runs/wire-length-trial.rst`).
 - The static drop is judged with the chip's feed assumed at both ends of
-  every TopMetal1 strap (specification, Power grid); the chip's
-  TopMetal2 straps are not placed yet.
+  every TopMetal1 strap (specification, Power grid); the chip's TopMetal2
+  straps are not placed yet.
+- Sign-off's setup slack on the frozen layout was 0.24 ns below the flow's
+  own; a trial with a wire-length limit for repair was not adopted
+  (`runs/wire-length-trial.rst`). On the present layout sign-off reads
+  +0.356 ns and the flow +0.476 ns.
 - Metal density is left to the chip's fill and was not checked.
 - The cell count is 1.5 times the planned 100,000, because the kit has no
   flip-flop with an enable and each held register costs a multiplexer; four
