@@ -30,7 +30,7 @@ says otherwise.
 | die area | <= 7 mm2 | 6.195 mm2 (3,145.44 x 1,969.38 um) | sign-off goals |
 | utilization at the start of placement | 63% | 63.04% (outline fixed at freeze) | layout check |
 | cells | about 100,000 | 149,296 standard cells and 10 SRAMs after synthesis | sign-off size check |
-| fanout of engine, loader and crossbar flops | <= 32 sink pins | 29, routed database | `make check-fanout` |
+| fanout of engine, loader and crossbar flops | <= 32 sink pins | 30, routed database | `make check-fanout` |
 | signal layers | Metal1 to Metal5 | Metal2 to Metal5, Metal1 pin access | sign-off routing check |
 | router DRC, antennas | none | 0, 0 | sign-off routing and antenna checks |
 | static IR drop | 3% per rail | 0.49% VDD, 0.40% VSS, fed at the strap ends only | sign-off ir check |
