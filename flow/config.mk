@@ -115,6 +115,10 @@ export DETAILED_ROUTE_END_ITERATION = 64
 # many paths that meet it already, and only a few ends fall below it after routing.
 export ROUTED_HOLD_SLACK_MARGIN = 0.05
 export EXTRACTION_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+# extracted capacitance at the sign-off corners: max RC in the slow scenes, min RC in the fast ones,
+# from the one nominal extraction, with resistance unscaled
+export EXTRACTION_CAP_SCALE_SLOW = 1.12
+export EXTRACTION_CAP_SCALE_FAST = 0.88
 
 # finishing and GDS
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -25,9 +25,7 @@ save_stage final
 write_def $::env(FLOW_DIR)/final.def
 
 # timing on extracted wires
-extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
-write_spef $::env(FLOW_DIR)/final.spef
-read_spef $::env(FLOW_DIR)/final.spef
+extract_corners final
 
 set fillers 0
 foreach inst [$block getInsts] {

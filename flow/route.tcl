@@ -4,15 +4,9 @@ load_scenes 6_global_route 1
 set block [ord::get_db_block]
 set_thread_count $::env(THREADS)
 
-proc extract_timing {name} {
-  extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
-  write_spef $::env(FLOW_DIR)/$name.spef
-  read_spef $::env(FLOW_DIR)/$name.spef
-}
-
 detailed_route -output_drc $report_dir/7_route_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 set first_violations [detailed_route_num_drvs]
-extract_timing 7_route
+extract_corners 7_route
 set routed_slack [slack_table]
 puts $routed_slack
 
@@ -49,7 +43,7 @@ set antenna_nets [check_antennas -report_file $report_dir/7_route_antennas.rpt]
 
 # saved before extraction, which drops the router's patches
 save_stage 7_route
-extract_timing 7_route
+extract_corners 7_route
 
 set report [open $report_dir/7_route.rpt w]
 puts $report [format "utilization            %.2f %%" [utilization]]

@@ -43,6 +43,65 @@ proc read_mode_constraints {tree_built} {
   }
 }
 
+# Extraction of the routed wires, timed at the sign-off corners. The estimates' layer values
+# (set_layer_rc) are held in the database's technology, and would replace the kit's wire and via
+# resistances in the extraction, so these are taken back from the technology LEF first. Each
+# scene then reads the one extraction with its capacitance scaled to max RC at the slow corner
+# and to min RC at the fast corner, resistance unchanged.
+proc extract_corners {name} {
+  set_kit_resistance
+  extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
+  write_spef $::env(FLOW_DIR)/$name.spef
+  source $::env(LAYER_PARASITICS_FILE)
+  foreach corner {slow fast} {
+    set scaled $::env(FLOW_DIR)/${name}_$corner.spef
+    scale_capacitance $::env(FLOW_DIR)/$name.spef $scaled $::env(EXTRACTION_CAP_SCALE_[string toupper $corner])
+    foreach {scene mode} $::scene_modes {
+      if {[string match *_$corner $scene]} {
+        read_spef -corner $scene $scaled
+      }
+    }
+  }
+}
+
+proc set_kit_resistance {} {
+  set lef [open $::env(TECH_LEF)]
+  set layer ""
+  set found 0
+  foreach line [split [read $lef] \n] {
+    if {[regexp {^LAYER\s+(\S+)\s*$} $line -> name]} {
+      set layer $name
+    } elseif {[regexp {^END\s+(\S+)} $line -> name] && $name eq $layer} {
+      set layer ""
+    } elseif {$layer ne "" && [regexp {^\s*RESISTANCE\s+(?:RPERSQ\s+)?([0-9.eE+-]+)\s*;} $line -> ohms]} {
+      [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+      incr found
+    }
+  }
+  close $lef
+  if {!$found} {
+    error "no layer resistance in $::env(TECH_LEF)"
+  }
+}
+
+proc scale_capacitance {spef scaled factor} {
+  set in [open $spef]
+  set out [open $scaled w]
+  while {[gets $in line] >= 0} {
+    if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> unit scale]} {
+      puts $out "*C_UNIT [expr {$unit * $factor}] $scale"
+      break
+    }
+    puts $out $line
+  }
+  if {[eof $in]} {
+    error "$spef has no C_UNIT line"
+  }
+  fcopy $in $out
+  close $in
+  close $out
+}
+
 # worst slack and total negative slack of every scene
 proc slack_table {} {
   set lines [list [format "%-12s %10s %12s %10s %12s" scene "setup WNS" "setup TNS" "hold WNS" "hold TNS"]]
