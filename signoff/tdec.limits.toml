@@ -120,7 +120,7 @@ max = 2
 
 [[goal]]
 figure = "die_area_um2"
-max = 7000000
+max = 6195000
 
 [[goal]]
 figure = "die_aspect_ratio"
