@@ -227,13 +227,23 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_OUT ?= $(BUILD)/signoff
 ROUTED_CHECKS = placement,macros,grid,routing,antenna,slack,constrained,sdc,exceptions
 
-.PHONY: ci ci-function ci-early ci-routed own-checks signoff signoff-run power-sources
+.PHONY: ci ci-function ci-layout ci-early ci-routed own-checks layout-checks proof-checks simulation-checks \
+        signoff signoff-run power-sources
 
-ci: ci-function gds ci-early ci-routed own-checks
+# CI runs the function checks beside the flow (6 sign-off jobs and 8 flow threads), then the
+# checks of the routed design side by side (4 sign-off jobs and two lanes of own checks at 4
+# threads each), to keep within 15 cores.
+CI_FUNCTION_JOBS ?= 6
+CI_ROUTED_JOBS ?= 4
+ci:
+	$(MAKE) -j 2 --output-sync=target ci-function ci-layout
 
 ci-function:
 	python3 -m model.selftest
-	signoff run signoff/tdec.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci-function
+	signoff run signoff/tdec.toml --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_JOBS) --out $(SIGNOFF_OUT)/ci-function
+
+ci-layout: gds
+	$(MAKE) -j 3 --output-sync=target ci-early ci-routed own-checks SIGNOFF_JOBS=$(CI_ROUTED_JOBS)
 
 ci-early: $(FLOW_DIR)/4_place.def
 	signoff run signoff/tdec.toml --early $(FLOW_DIR)/4_place.def -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci-early
@@ -242,20 +252,28 @@ ci-early: $(FLOW_DIR)/4_place.def
 ci-routed: gds
 	signoff run signoff/tdec.toml --only $(ROUTED_CHECKS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci-routed
 
-own-checks: gds
-	$(MAKE) check-layout check-fanout test-check-layout
+# the project's own checks in two lanes, after the netlist that both of them read
+own-checks: gds $(CHECK_DIR)/netlist/$(EQUIVALENCE_STAGE).v
+	$(MAKE) -j 2 --output-sync=target proof-checks layout-checks
+
+proof-checks:
 	$(MAKE) equivalence test-equivalence
+
+layout-checks:
+	$(MAKE) check-layout check-fanout test-check-layout THREADS=$(CHECK_THREADS)
 	$(MAKE) xcheck test-xcheck
 	$(MAKE) scan-flush test-scan-flush
 
-# every level from a clean build to GDS, then the whole sign-off and the project's own checks
+# every level from a clean build to GDS, then the whole sign-off with its figures recorded in
+# runs/signoff.csv, and the project's own checks
 signoff:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(CHECK_DIR)
 	$(MAKE) gds
-	$(MAKE) signoff-run own-checks
+	$(MAKE) signoff-run
+	$(MAKE) own-checks
 
 signoff-run: power-sources
-	signoff run signoff/tdec.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/tdec
+	signoff run signoff/tdec.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/tdec
 
 # feed points of the static drop analysis, from the final DEF (committed, as the sign-off
 # configuration includes them)
