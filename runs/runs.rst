@@ -19,6 +19,8 @@ wire-length-trial     4adb03c  GDS         +0.410  0.000  +0.095  0         0   
                                                                                  not adopted
 packed-signoff        3007554  sign-off    +0.476  0.000  +0.072  0         0    die 6.195 mm2,
                                                                                  67.90% utilized
+flow-correlation      0711e50  GDS         +0.163  0.000  +0.061  0         0    layout of 3007554,
+                                                                                 67.90% utilized
 ====================  =======  ==========  ======  =====  ======  ========  ===  ==============
 
 The synthesis slack is the synthesis tool's own estimate of the layout.
