@@ -104,6 +104,89 @@ $(FLOW_DIR)/layout.png: flow/picture.tcl $(FLOW_DIR)/final.odb
 	  { tail -n 20 $(FLOW_DIR)/logs/picture.log; exit 1; }
 	@ls -l $@
 
+# hand-off views from the final database; the LEF and the Liberty models are also committed under
+# views/ (make update-views), where sign-off compares them with the ones built here
+VIEWS_DIR = $(BUILD)/views
+VIEWS_WORK = $(VIEWS_DIR)/work
+VIEWS_DB = $(FLOW_DIR)/final.odb
+VIEW_NAME = $(VIEWS_DIR)/$(DESIGN_NAME)
+VIEWS_LIBERTY = $(VIEW_NAME)_$(SLOW_CORNER).lib $(VIEW_NAME)_$(FAST_CORNER).lib
+VIEWS_SPEF = $(VIEW_NAME)_$(SLOW_CORNER).spef $(VIEW_NAME)_$(FAST_CORNER).spef
+VIEWS_SDC = $(VIEW_NAME)_func.sdc $(VIEW_NAME)_shift.sdc
+VIEWS = $(VIEW_NAME).gds $(VIEW_NAME).lef $(VIEW_NAME).v $(VIEWS_LIBERTY) $(VIEWS_SPEF) $(VIEWS_SDC)
+.PHONY: views update-views
+
+views: $(VIEWS)
+	@ls -l $(VIEWS)
+
+update-views: $(VIEW_NAME).lef $(VIEWS_LIBERTY)
+	@mkdir -p views
+	cp $^ views/
+
+$(VIEW_NAME).gds: $(FLOW_DIR)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEW_NAME).v: checks/write_netlist.tcl $(VIEWS_DB)
+	@mkdir -p $(VIEWS_WORK)
+	@NETLIST_DB=$(VIEWS_DB) NETLIST_OUT=$@ $(LAYOUT_RUN) checks/write_netlist.tcl > $(VIEWS_WORK)/netlist.log 2>&1 || \
+	  { tail -n 20 $(VIEWS_WORK)/netlist.log; exit 1; }
+
+$(VIEW_NAME).lef: flow/views/abstract.tcl flow/views/abstract.py $(VIEWS_DB) $(TECH_LEF)
+	@mkdir -p $(VIEWS_WORK)
+	@VIEWS_DB=$(VIEWS_DB) VIEWS_RAW_LEF=$(VIEWS_WORK)/abstract.lef $(LAYOUT_RUN) flow/views/abstract.tcl \
+	  > $(VIEWS_WORK)/abstract.log 2>&1 || { tail -n 20 $(VIEWS_WORK)/abstract.log; exit 1; }
+	@python3 flow/views/abstract.py $(VIEWS_WORK)/abstract.lef $(TECH_LEF) $@
+
+# The models are written from the functional constraints without their driving cells, which the
+# model would otherwise count into every arc from the clock port.
+$(VIEWS_WORK)/func_undriven.sdc: $(SDC_FILE)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+	@! cmp -s $< $@ || { echo "$<: no set_driving_cell to leave out"; rm $@; exit 1; }
+
+# each corner in a session of its own: $(call view_corner,CORNER,SETTINGS), SETTINGS being the
+# prefix of the corner's settings (SLOW for SLOW_LIB_FILES)
+define view_corner
+$(VIEW_NAME)_$$($(2)_CORNER).spef: $(VIEWS_DB)
+	@mkdir -p $$(@D)
+	sed '1,/^\*NAME_MAP/s/^\*C_UNIT 1 PF$$$$/*C_UNIT $$($(2)_CAPACITANCE_SCALE) PF/' $(FLOW_DIR)/final.spef > $$@.new
+	@head -n 20 $$@.new | grep -qx '\*C_UNIT $$($(2)_CAPACITANCE_SCALE) PF' || \
+	  { echo "$$@: the C_UNIT line was not scaled"; rm $$@.new; exit 1; }
+	@mv $$@.new $$@
+
+$(VIEW_NAME)_$$($(2)_CORNER).lib: flow/views/timing_model.tcl $(VIEWS_DB) $(VIEW_NAME)_$$($(2)_CORNER).spef \
+                                  $(VIEWS_WORK)/func_undriven.sdc $$($(2)_LIB_FILES)
+	@VIEWS_CORNER=$$($(2)_CORNER) VIEWS_LIB_FILES="$$($(2)_LIB_FILES)" VIEWS_DB=$(VIEWS_DB) \
+	  VIEWS_SPEF=$(VIEW_NAME)_$$($(2)_CORNER).spef VIEWS_SDC=$(VIEWS_WORK)/func_undriven.sdc VIEWS_LIBERTY=$$@ \
+	  $(LAYOUT_RUN) flow/views/timing_model.tcl > $(VIEWS_WORK)/liberty_$(1).log 2>&1 || \
+	  { tail -n 20 $(VIEWS_WORK)/liberty_$(1).log; exit 1; }
+
+$(VIEWS_WORK)/insertion_func_$(1).txt: MODE_SDC = $(SDC_FILE)
+$(VIEWS_WORK)/insertion_shift_$(1).txt: MODE_SDC = $(SHIFT_SDC_FILE)
+$(VIEWS_WORK)/insertion_func_$(1).txt: $(SDC_FILE)
+$(VIEWS_WORK)/insertion_shift_$(1).txt: $(SHIFT_SDC_FILE)
+$(VIEWS_WORK)/insertion_%_$(1).txt: flow/views/insertion.tcl $(VIEWS_DB) $(VIEW_NAME)_$$($(2)_CORNER).spef \
+                                    /opt/signoff/sdc.tcl $$($(2)_LIB_FILES)
+	@mkdir -p $$(@D)
+	@VIEWS_LIB_FILES="$$($(2)_LIB_FILES)" VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$(VIEW_NAME)_$$($(2)_CORNER).spef \
+	  VIEWS_SDC=$$(MODE_SDC) VIEWS_INSERTION=$$@ $(LAYOUT_RUN) flow/views/insertion.tcl \
+	  > $(VIEWS_WORK)/insertion_$$*_$(1).log 2>&1 || { tail -n 20 $(VIEWS_WORK)/insertion_$$*_$(1).log; exit 1; }
+endef
+$(eval $(call view_corner,slow,SLOW))
+$(eval $(call view_corner,fast,FAST))
+
+# constraints for the chip, one file a mode, with the insertion of both corners, slow first
+$(VIEW_NAME)_func.sdc: MODE_SDC = $(SDC_FILE)
+$(VIEW_NAME)_shift.sdc: MODE_SDC = $(SHIFT_SDC_FILE)
+$(VIEW_NAME)_func.sdc: $(SDC_FILE)
+$(VIEW_NAME)_shift.sdc: $(SHIFT_SDC_FILE)
+$(VIEW_NAME)_%.sdc: flow/views/handoff_sdc.tcl $(VIEWS_DB) $(VIEWS_WORK)/insertion_%_slow.txt $(VIEWS_WORK)/insertion_%_fast.txt
+	@VIEWS_LIB_FILES="$(SLOW_LIB_FILES)" VIEWS_DB=$(VIEWS_DB) VIEWS_SDC_SOURCE=$(MODE_SDC) \
+	  VIEWS_INSERTIONS="slow $(VIEWS_WORK)/insertion_$*_slow.txt fast $(VIEWS_WORK)/insertion_$*_fast.txt" \
+	  VIEWS_HANDOFF_SDC=$@ $(LAYOUT_RUN) flow/views/handoff_sdc.tcl > $(VIEWS_WORK)/sdc_$*.log 2>&1 || \
+	  { tail -n 20 $(VIEWS_WORK)/sdc_$*.log; exit 1; }
+
 # floorplan and scan targets held against the placed design
 check-layout: $(FLOW_DIR)/4_place.odb
 	@CHECK_START_DB=$(FLOW_DIR)/3_scan_swap.odb CHECK_DB=$(FLOW_DIR)/4_place.odb $(LAYOUT_RUN) flow/check_layout.tcl
