@@ -73,3 +73,15 @@ scheme = "reset"
 from = ["apb_presetn"]
 modes = ["func"]
 reason = "APB reset: asserted at once, released by the two-stage reset synchronizer u_apb_reset"
+
+[[rebuilt]]
+committed = "views/tdec.lef"
+built = "build/views/tdec.lef"
+
+[[rebuilt]]
+committed = "views/tdec_slow_1p08V_125C.lib"
+built = "build/views/tdec_slow_1p08V_125C.lib"
+
+[[rebuilt]]
+committed = "views/tdec_fast_1p32V_m40C.lib"
+built = "build/views/tdec_fast_1p32V_m40C.lib"
