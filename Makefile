@@ -305,6 +305,63 @@ test-scan-flush: $(SCAN_NETLIST) $(SCAN_REPORT) $(CHECK_DIR)/scan/cells.v
 	@grep -h "SCAN FAIL" $(CHECK_DIR)/scan/broken.log
 	@echo "scan-flush failed the broken chain, as it must"
 
+# the views read back: the block placed from its abstract and timing model in a minimal top, against
+# its own flat reading of the final netlist and the corner's parasitics, both under the hand-off
+# constraints; the readings run on the checks' threads, a session a corner
+VIEWS_CHECK_DIR = $(CHECK_DIR)/views
+SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/tdec/report.json
+VIEWS_CHECK_SDC = $(VIEW_NAME)_func.sdc
+VIEWS_READINGS = $(foreach corner,slow fast,$(VIEWS_CHECK_DIR)/top_$(corner).txt $(VIEWS_CHECK_DIR)/flat_$(corner).txt)
+views_compare = python3 checks/views/compare.py --sdc $(VIEWS_CHECK_SDC) \
+                --tolerance $(VIEWS_INPUT_TOLERANCE) $(VIEWS_OUTPUT_TOLERANCE) --signoff $(SIGNOFF_REPORT) \
+                --corner slow $(1) $(VIEWS_CHECK_DIR)/flat_slow.txt \
+                --corner fast $(VIEWS_CHECK_DIR)/top_fast.txt $(VIEWS_CHECK_DIR)/flat_fast.txt
+# the top's reading: $(call views_top,SETTINGS,MODEL,CORNER,OUT), SETTINGS as in view_corner
+views_top = CHECK_LEF=$(VIEW_NAME).lef CHECK_LIB_FILES="$(firstword $($(1)_LIB_FILES)) $(2)" CHECK_CORNER=$(3) \
+            CHECK_SDC=$(VIEWS_CHECK_SDC) CHECK_WORK=$(dir $(4)) CHECK_OUT=$(4) $(LAYOUT_RUN) checks/views/top.tcl
+.PHONY: check-views test-check-views
+
+$(VIEWS_CHECK_DIR)/%.txt: THREADS = $(CHECK_THREADS)
+
+define views_check_corner
+$(VIEWS_CHECK_DIR)/flat_$(1).txt: checks/views/flat.tcl checks/views/ports.tcl $(VIEW_NAME).v \
+                                  $(VIEW_NAME)_$$($(2)_CORNER).spef $(VIEWS_CHECK_SDC) $$($(2)_LIB_FILES)
+	@mkdir -p $$(@D)
+	@CHECK_LIB_FILES="$$($(2)_LIB_FILES)" CHECK_NETLIST=$(VIEW_NAME).v CHECK_SPEF=$(VIEW_NAME)_$$($(2)_CORNER).spef \
+	  CHECK_CORNER=$(1) CHECK_SDC=$(VIEWS_CHECK_SDC) CHECK_OUT=$$@ $$(LAYOUT_RUN) checks/views/flat.tcl \
+	  > $$(@D)/flat_$(1).log 2>&1 || { tail -n 20 $$(@D)/flat_$(1).log; exit 1; }
+
+$(VIEWS_CHECK_DIR)/top_$(1).txt: checks/views/top.tcl checks/views/ports.tcl $(VIEW_NAME).lef \
+                                 $(VIEW_NAME)_$$($(2)_CORNER).lib $(VIEWS_CHECK_SDC) $$(firstword $$($(2)_LIB_FILES))
+	@mkdir -p $$(@D)
+	@$$(call views_top,$(2),$(VIEW_NAME)_$$($(2)_CORNER).lib,$(1),$$@) > $$(@D)/top_$(1).log 2>&1 || \
+	  { tail -n 20 $$(@D)/top_$(1).log; exit 1; }
+endef
+$(eval $(call views_check_corner,slow,SLOW))
+$(eval $(call views_check_corner,fast,FAST))
+
+check-views: checks/views/compare.py $(VIEWS_READINGS)
+	@$(call views_compare,$(VIEWS_CHECK_DIR)/top_slow.txt) > $(VIEWS_CHECK_DIR)/check.log; \
+	  status=$$?; cat $(VIEWS_CHECK_DIR)/check.log; exit $$status
+
+# the same check on a slow model whose first clock-to-output arc is 0.2 ns late must fail on that port
+VIEWS_BAD_DIR = $(VIEWS_CHECK_DIR)/bad
+test-check-views: THREADS = $(CHECK_THREADS)
+test-check-views: checks/views/compare.py tests/views/late_arc.py $(VIEWS_READINGS)
+	@mkdir -p $(VIEWS_BAD_DIR)
+	@python3 tests/views/late_arc.py $(VIEW_NAME)_$(SLOW_CORNER).lib 0.2 $(VIEWS_BAD_DIR)/$(DESIGN_NAME)_$(SLOW_CORNER).lib \
+	  > $(VIEWS_BAD_DIR)/late_arc.txt
+	@cat $(VIEWS_BAD_DIR)/late_arc.txt
+	@$(call views_top,SLOW,$(VIEWS_BAD_DIR)/$(DESIGN_NAME)_$(SLOW_CORNER).lib,slow,$(VIEWS_BAD_DIR)/top_slow.txt) \
+	  > $(VIEWS_BAD_DIR)/top_slow.log 2>&1 || { tail -n 20 $(VIEWS_BAD_DIR)/top_slow.log; exit 1; }
+	@$(call views_compare,$(VIEWS_BAD_DIR)/top_slow.txt) > $(VIEWS_BAD_DIR)/check.log; \
+	  status=$$?; grep "^FAIL\|^VIEWS" $(VIEWS_BAD_DIR)/check.log; \
+	  if [ $$status -ne 1 ]; then echo "check-views did not fail the late arc (exit $$status)"; exit 1; fi; \
+	  port=$$(awk '{print $$2}' $(VIEWS_BAD_DIR)/late_arc.txt); \
+	  grep -qF "FAIL slow: $$port setup differs" $(VIEWS_BAD_DIR)/check.log || \
+	    { echo "check-views failed, but not on $$port"; exit 1; }
+	@echo "check-views failed the late arc, as it must"
+
 # continuous integration and sign-off
 SIGNOFF_JOBS ?= 8
 SIGNOFF_OUT ?= $(BUILD)/signoff
