@@ -21,6 +21,8 @@ packed-signoff        3007554  sign-off    +0.476  0.000  +0.072  0         0   
                                                                                  67.90% utilized
 flow-correlation      0711e50  GDS         +0.163  0.000  +0.061  0         0    layout of 3007554,
                                                                                  67.90% utilized
+views                 3007554  views       --      --     --      --        --   read back
+                                                                                 within 0.068 ns
 ====================  =======  ==========  ======  =====  ======  ========  ===  ==============
 
 The synthesis slack is the synthesis tool's own estimate of the layout.

@@ -87,6 +87,10 @@ Open:
   (`runs/wire-length-trial.rst`). On the present layout sign-off reads
   +0.356 ns and the flow +0.476 ns.
 - Metal density is left to the chip's fill and was not checked.
+- The hand-off views are built by `make views`, and the top's port slacks
+  read back within 0.068 ns of the block's own timing
+  (`runs/views.rst`). `make signoff` does not build them yet, so no whole
+  sign-off run has judged the committed views.
 - The cell count is 1.5 times the planned 100,000, because the kit has no
   flip-flop with an enable and each held register costs a multiplexer; four
   engines stay, since two would break the 720-cycle half-iteration bound.
@@ -116,6 +120,9 @@ input.
 | `make check-fanout` | holds the routed database to the fanout cap |
 | `make equivalence` | proves the synthesized netlist equal to the RTL and the final netlist equal to the synthesized one |
 | `make xcheck`, `make scan-flush` | four-state start of the RTL, scan shift through every chain of the routed netlist |
+| `make views` | the hand-off views in `build/views`: GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF, and an SDC for each mode |
+| `make update-views` | copies the built LEF and Liberty into `views/`, where sign-off compares them with a rebuild |
+| `make check-views` | reads the LEF and Liberty back in a minimal top and compares the port slacks with the block's flat timing |
 | `make ci` | everything that CI runs |
 | `make signoff` | every stage from a clean checkout, then the whole sign-off and the project's own checks |
 
