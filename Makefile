@@ -150,10 +150,7 @@ $(VIEWS_WORK)/func_undriven.sdc: $(SDC_FILE)
 define view_corner
 $(VIEW_NAME)_$$($(2)_CORNER).spef: $(VIEWS_DB)
 	@mkdir -p $$(@D)
-	sed '1,/^\*NAME_MAP/s/^\*C_UNIT 1 PF$$$$/*C_UNIT $$($(2)_CAPACITANCE_SCALE) PF/' $(FLOW_DIR)/final.spef > $$@.new
-	@head -n 20 $$@.new | grep -qx '\*C_UNIT $$($(2)_CAPACITANCE_SCALE) PF' || \
-	  { echo "$$@: the C_UNIT line was not scaled"; rm $$@.new; exit 1; }
-	@mv $$@.new $$@
+	cp $(FLOW_DIR)/final_$(1).spef $$@
 
 $(VIEW_NAME)_$$($(2)_CORNER).lib: flow/views/timing_model.tcl $(VIEWS_DB) $(VIEW_NAME)_$$($(2)_CORNER).spef \
                                   $(VIEWS_WORK)/func_undriven.sdc $$($(2)_LIB_FILES)
@@ -401,14 +398,16 @@ proof-checks:
 
 layout-checks:
 	$(MAKE) check-layout check-fanout test-check-layout THREADS=$(CHECK_THREADS)
+	$(MAKE) views check-views test-check-views THREADS=$(CHECK_THREADS)
 	$(MAKE) xcheck test-xcheck
 	$(MAKE) scan-flush test-scan-flush
 
-# every level from a clean build to GDS, then the whole sign-off with its figures recorded in
-# runs/signoff.csv, and the project's own checks
+# every level from a clean build to GDS and the hand-off views, then the whole sign-off with its
+# figures recorded in runs/signoff.csv, and the project's own checks
 signoff:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(CHECK_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(CHECK_DIR) $(VIEWS_DIR)
 	$(MAKE) gds
+	$(MAKE) views
 	$(MAKE) signoff-run
 	$(MAKE) own-checks
 

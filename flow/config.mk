@@ -128,14 +128,9 @@ export GDS_FILES = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/$(BUFF
                    $(SRAM_DIR)/gds/$(BANK_MACRO).gds
 export PICTURE_WIDTH = 800
 
-# hand-off views at the two sign-off corners
-# Sign-off extracts once and scales the capacitance by 1.12 at the slow corner and by 0.88 at the
-# fast one, leaving the resistance as extracted. The views' parasitics are the final extraction
-# scaled alike.
+# hand-off views at the two sign-off corners, with the final extraction's parasitics of each
 export SLOW_CORNER = slow_1p08V_125C
 export FAST_CORNER = fast_1p32V_m40C
-export SLOW_CAPACITANCE_SCALE = 1.12
-export FAST_CAPACITANCE_SCALE = 0.88
 
 # read-back of the views: the largest difference in ns between the slack through a port as the chip
 # reads it and as the block reads it flat
