@@ -22,6 +22,9 @@ set_case_analysis 1 [get_ports test_mode]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.015 [all_outputs]
 
+# design limit on every transition (specification, Design limits)
+set_max_transition 0.6 [current_design]
+
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set apb [at_mean_arrival apb_pclk]

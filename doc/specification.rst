@@ -451,6 +451,21 @@ clock domain (344 flops), so no chain crosses a clock domain, and no chain
 ends on the first stage of a synchronizer. In test mode the clock gates are
 open, the resets come from the ports and every SRAM is disabled.
 
+Design limits
+-------------
+
+Every pin of the block is held to a transition of at most 0.6 ns at every
+corner and in both modes (``set_max_transition`` in the constraints of each
+mode). The kit's cells are characterized up to 2.5 ns, but the SRAM inputs
+only up to 0.595 ns, so the limit gives every pin the range in which the
+SRAMs are characterized, rounded to 0.6 ns. That is 7.7% of the core period,
+and it keeps each stage's share of the period small: an x1 cell that drives
+150 fF of wire at a 1.5 ns edge takes about 1 ns, four times the setup
+uncertainty of 0.25 ns. Repair keeps 10% of the limit in hand on estimated
+wires, and repairs again on the extracted wires after detailed routing. The
+nets behind ``scan_en`` and ``test_mode`` are repaired with their case
+analysis lifted, because each of them switches in test.
+
 Floorplan
 ---------
 

@@ -74,6 +74,9 @@ export GPL_TIMING_DRIVEN = 1
 export SETUP_SLACK_MARGIN = 0.0
 export TNS_END_PERCENT = 100
 export ROUTING_LAYER_ADJUSTMENT = 0.2
+# repair keeps 10% of the slew limit in hand, for the difference between the estimated and the
+# extracted wires
+export SLEW_MARGIN = 10
 export FANOUT_CAP = 32
 export FANOUT_CAP_UNITS = u_engine* u_load.* u_xbar.*
 

@@ -11,7 +11,7 @@ foreach mode {func shift} {
 }
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
-repair_design {*}$::env(REPAIR_DESIGN_ARGS)
+repair_design -slew_margin $::env(SLEW_MARGIN) {*}$::env(REPAIR_DESIGN_ARGS)
 detailed_placement
 
 # buffers and inverters that a net drives, through buffers and inverters
@@ -245,7 +245,7 @@ detailed_placement
 # timing repair on the built tree, in both modes at both corners
 read_mode_constraints 1
 estimate_parasitics -placement
-repair_design {*}$::env(REPAIR_DESIGN_ARGS)
+repair_design_all_nets
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)

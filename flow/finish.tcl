@@ -33,17 +33,22 @@ foreach inst [$block getInsts] {
     incr fillers
   }
 }
+set final_slack [slack_table]
+foreach {scene mode} $scene_modes {
+  report_checks -path_delay max -scenes $scene -group_path_count 5 -sort_by_slack > $report_dir/final_setup_$scene.rpt
+  report_checks -path_delay min -scenes $scene -group_path_count 5 -sort_by_slack > $report_dir/final_hold_$scene.rpt
+}
+set slews [slew_violations]
+
 set report [open $report_dir/final.rpt w]
 puts $report [format "utilization            %.2f %%" [utilization]]
 puts $report "fill cells             $fillers"
 puts $report "router violations      $markers"
 puts $report "antenna violations     $antenna_nets nets"
+puts $report "slew violations        $slews, with the test controls switching"
 puts $report ""
-puts $report [slack_table]
+puts $report $final_slack
 close $report
-foreach {scene mode} $scene_modes {
-  report_checks -path_delay max -scenes $scene -group_path_count 5 -sort_by_slack > $report_dir/final_setup_$scene.rpt
-  report_checks -path_delay min -scenes $scene -group_path_count 5 -sort_by_slack > $report_dir/final_hold_$scene.rpt
-}
+lift_case_analysis
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/final_limits.rpt
 puts [read [open $report_dir/final.rpt]]

@@ -14,7 +14,7 @@ puts $routed_slack
 
 # repair on global routes, rerouting what the repair changes
 global_route -start_incremental
-repair_design {*}$::env(REPAIR_DESIGN_ARGS)
+repair_design_all_nets
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)

@@ -21,7 +21,7 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # buffer trees, detailed placement and setup repair
 estimate_parasitics -placement
-repair_design {*}$::env(REPAIR_DESIGN_ARGS)
+repair_design -slew_margin $::env(SLEW_MARGIN) {*}$::env(REPAIR_DESIGN_ARGS)
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)

@@ -102,6 +102,31 @@ proc scale_capacitance {spef scaled factor} {
   close $out
 }
 
+# Repair of slew, load and fanout once the tree is built. The case analysis of the test controls
+# is lifted meanwhile, because a net held constant has no slew to repair, although each control
+# switches in test.
+proc repair_design_all_nets {} {
+  lift_case_analysis
+  repair_design -slew_margin $::env(SLEW_MARGIN) {*}$::env(REPAIR_DESIGN_ARGS)
+  read_mode_constraints 1
+}
+
+# pins over their slew limit in any scene, test controls switching
+proc slew_violations {} {
+  lift_case_analysis
+  with_output_to_variable text { report_check_types -max_slew -violators }
+  read_mode_constraints 1
+  regexp -all {VIOLATED} $text
+}
+
+proc lift_case_analysis {} {
+  foreach mode {func shift} {
+    set_mode $mode
+    unset_case_analysis [get_ports $::env(CASE_ANALYSIS_PORTS)]
+  }
+  set_mode func
+}
+
 # worst slack and total negative slack of every scene
 proc slack_table {} {
   set lines [list [format "%-12s %10s %12s %10s %12s" scene "setup WNS" "setup TNS" "hold WNS" "hold TNS"]]
@@ -113,10 +138,11 @@ proc slack_table {} {
   join $lines \n
 }
 
-# rising clock arrival at a pin in one scene, halfway between its early and late arrival
+# rising clock arrival at a pin in one scene, halfway between its early and late arrival, or
+# nothing where the pin sees only the falling edge (behind an inverter of the tree)
 proc clock_arrival {pin scene} {
   with_output_to_variable text { report_arrival -scene $scene -digits 5 $pin }
-  if {[regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+  if {[regexp {\(\S+ \^\) r (-?[0-9][0-9.]*):(-?[0-9][0-9.]*)} $text -> early late]} {
     return [expr {($early + $late) / 2.0}]
   }
   return ""

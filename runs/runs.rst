@@ -23,6 +23,8 @@ flow-correlation      0711e50  GDS         +0.163  0.000  +0.061  0         0   
                                                                                  67.90% utilized
 views                 3007554  views       --      --     --      --        --   read back
                                                                                  within 0.068 ns
+slew-limit            (trial)  GDS         +0.594  0.000  +0.077  0         0    69.31% utilized,
+                                                                                 adopted
 ====================  =======  ==========  ======  =====  ======  ========  ===  ==============
 
 The synthesis slack is the synthesis tool's own estimate of the layout.
