@@ -14,7 +14,7 @@ LAYOUT_RUN = $(LAYOUT) -threads $(THREADS) -no_init -no_splash -exit
 
 # log lines printed after synthesis and after each layout stage
 SYNTHESIS_SUMMARY = FLOW-040
-LAYOUT_SUMMARY = GPL-1019|GRT-9010|GRT-0096|GRT-0119|^utilization|^setup|^hold|^chain|^core chains|^func_|^shift_|^overflow|^router|^antenna|^wire
+LAYOUT_SUMMARY = GPL-1019|GRT-9010|GRT-0096|GRT-0119|^utilization|^setup|^hold|^chain|^core chains|^func_|^shift_|^overflow|^router|^antenna|^wire|^slew|^repair
 
 # buffer trees on ports under case analysis (scan_en), which repair_design otherwise leaves alone
 export REPAIR_DESIGN_ARGS = -case_ports
