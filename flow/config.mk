@@ -138,7 +138,8 @@ export FAST_CORNER = fast_1p32V_m40C
 # read-back of the views: the largest difference in ns between the slack through a port as the chip
 # reads it and as the block reads it flat
 # The model gives the driving cell of an input the port's whole net as one lumped load, which the
-# flat reading partly shields behind the wire's resistance. That cost 0.067 ns on an input with
-# 0.32 pF of wire at the slow corner, while outputs agreed within 0.007 ns (runs/views.rst).
-export VIEWS_INPUT_TOLERANCE = 0.1
+# flat reading partly shields behind the wire's resistance. Before the slew limit that cost 0.067 ns
+# on an input with 0.32 pF of wire; with it the largest differences are 0.017 ns on inputs and
+# 0.005 ns on outputs (runs/views.rst).
+export VIEWS_INPUT_TOLERANCE = 0.05
 export VIEWS_OUTPUT_TOLERANCE = 0.02
