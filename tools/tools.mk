@@ -36,6 +36,12 @@ simulate = $(SIMULATOR) sim --timescale 1ns/1ps --threads $(CHECK_THREADS) --bui
            --top $(1) $(2)
 simulate_netlist = $(call simulate,$(1),-nospecify $(2))
 
+# a netlist run that also writes the switching activity under SCOPE from FROM_NS on, as SAIF:
+# $(call simulate_activity,TOP,FILES AND PLUSARGS,SAIF,SCOPE,FROM_NS); poppy takes the start in
+# ticks of the time precision, which the benches set to 1 ps
+simulate_activity = $(call simulate_netlist,$(1),--activity $(3) --activity-scope $(4) \
+                    --activity-from $$(( $(5) * 1000 )) $(2))
+
 # cell models without delays, from Liberty: $(call cell_models,LIBERTY,OUT)
 cell_models = $(SYNTHESIS) models --lib $(1) -o $(2)
 
