@@ -359,12 +359,64 @@ test-check-views: checks/views/compare.py tests/views/late_arc.py $(VIEWS_READIN
 	    { echo "check-views failed, but not on $$port"; exit 1; }
 	@echo "check-views failed the late arc, as it must"
 
+# power and static drop in scan shift: the activity of random data shifting through every chain of
+# the routed netlist, then power at the typical corner and the drop with sign-off's feed points
+SHIFT_DIR = $(CHECK_DIR)/shift_power
+SHIFT_PERIOD_NS = 40
+SHIFT_WINDOW_CYCLES ?= 2048
+SHIFT_FEED_POINTS ?= signoff/tdec.power.toml
+SHIFT_DROP_LIMIT_PCT := $(shell awk '$$1 == "ir_drop_pct" {print $$3}' signoff/tdec.limits.toml)
+# the bench fills the chains for the longest chain and 8 cycles more, and the window starts a quarter
+# period before the next rising edge
+shift_window_from = $(shell awk '/^chain / && $$4 > longest {longest = $$4} \
+                      END {print $(SHIFT_PERIOD_NS) * (longest + 8) + $(SHIFT_PERIOD_NS) / 4}' $(SCAN_REPORT))
+shift_power_run = env SHIFT_ACTIVITY=$(SHIFT_DIR)/shift.saif SHIFT_ACTIVITY_SCOPE=tdec_scan_tb.dut \
+                      SHIFT_WINDOW_CYCLES=$(SHIFT_WINDOW_CYCLES) SHIFT_PERIOD_NS=$(SHIFT_PERIOD_NS) \
+                      SHIFT_DROP_LIMIT_PCT=$(SHIFT_DROP_LIMIT_PCT) SHIFT_FEED_POINTS=$(1) SHIFT_POWER_REPORT=$(2) \
+                      $(LAYOUT_RUN) checks/shift_power.tcl
+# a report passes when it has every figure and each rail is within the limit
+SHIFT_REPORT_KEYS = activity pins "power +total" "power +clock" "power +sequential" "power +combinational" \
+                    "power +macro" "drop +VDD" "drop +VSS"
+shift_report_check = for key in $(SHIFT_REPORT_KEYS); do grep -Eq "^$$key " $(1) || \
+                       { echo "shift power: $(1) has no $$key line"; exit 1; }; done; \
+                     ! grep -q ": FAIL$$" $(1)
+.PHONY: shift-power test-shift-power
+
+$(SHIFT_DIR)/shift.saif: $(SCAN_NETLIST) $(SCAN_REPORT) $(CHECK_DIR)/scan/cells.v tests/scan/tdec_scan_tb.sv
+	@mkdir -p $(@D)
+	@$(call timed,shift-activity) $(call simulate_activity,tdec_scan_tb,$(SCAN_MODELS) $(SCAN_NETLIST) \
+	  tests/scan/tdec_scan_tb.sv $(scan_lengths) +window=$(SHIFT_WINDOW_CYCLES),$@,tdec_scan_tb.dut,$(shift_window_from)) \
+	  > $(@D)/activity.log 2>&1; status=$$?; grep -h "^SCAN window\|^SCAN PASS\|SCAN FAIL" $(@D)/activity.log; \
+	  cat $(CHECK_DIR)/shift-activity.time; test $$status -eq 0 && grep -q "^SCAN PASS" $(@D)/activity.log && test -s $@
+
+shift-power: THREADS = $(CHECK_THREADS)
+shift-power: $(SHIFT_DIR)/shift.saif $(FLOW_DIR)/final.odb checks/shift_power.tcl
+	@test -n "$(SHIFT_DROP_LIMIT_PCT)" || { echo "shift power: no ir_drop_pct in signoff/tdec.limits.toml"; exit 1; }
+	@rm -f $(SHIFT_DIR)/shift_power.rpt
+	@$(call timed,shift-power) $(call shift_power_run,$(SHIFT_FEED_POINTS),$(SHIFT_DIR)/shift_power.rpt) \
+	  > $(SHIFT_DIR)/shift_power.log 2>&1; status=$$?; cat $(CHECK_DIR)/shift-power.time; \
+	  test $$status -eq 0 || { tail -n 20 $(SHIFT_DIR)/shift_power.log; exit 1; }
+	@cat $(SHIFT_DIR)/shift_power.rpt
+	@$(call shift_report_check,$(SHIFT_DIR)/shift_power.rpt)
+
+# the same run fed at a single point at the south-west corner of each rail must fail the drop limit
+test-shift-power: THREADS = $(CHECK_THREADS)
+test-shift-power: $(SHIFT_DIR)/shift.saif $(FLOW_DIR)/final.odb checks/shift_power.tcl
+	@mkdir -p $(SHIFT_DIR)/single_feed
+	@rm -f $(SHIFT_DIR)/single_feed/shift_power.rpt
+	@$(call shift_power_run,tests/cases/single_feed.power.toml,$(SHIFT_DIR)/single_feed/shift_power.rpt) \
+	  > $(SHIFT_DIR)/single_feed/shift_power.log 2>&1 || { tail -n 20 $(SHIFT_DIR)/single_feed/shift_power.log; exit 1; }
+	@if ($(call shift_report_check,$(SHIFT_DIR)/single_feed/shift_power.rpt)); then \
+	  echo "shift-power passed a grid fed at a single point"; exit 1; fi
+	@grep -h "^drop" $(SHIFT_DIR)/single_feed/shift_power.rpt
+	@echo "shift-power failed the grid fed at a single point, as it must"
+
 # continuous integration and sign-off
 SIGNOFF_JOBS ?= 8
 SIGNOFF_OUT ?= $(BUILD)/signoff
 ROUTED_CHECKS = placement,macros,grid,routing,antenna,slack,constrained,sdc,exceptions
 
-.PHONY: ci ci-function ci-layout ci-early ci-routed own-checks layout-checks proof-checks simulation-checks \
+.PHONY: ci ci-function ci-layout ci-early ci-routed own-checks layout-checks proof-checks \
         signoff signoff-run power-sources
 
 # CI runs the function checks beside the flow (6 sign-off jobs and 8 flow threads), then the
@@ -401,6 +453,7 @@ layout-checks:
 	$(MAKE) views check-views test-check-views THREADS=$(CHECK_THREADS)
 	$(MAKE) xcheck test-xcheck
 	$(MAKE) scan-flush test-scan-flush
+	$(MAKE) shift-power test-shift-power
 
 # every level from a clean build to GDS and the hand-off views, then the whole sign-off with its
 # figures recorded in runs/signoff.csv, and the project's own checks

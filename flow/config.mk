@@ -143,3 +143,9 @@ export FAST_CORNER = fast_1p32V_m40C
 # 0.005 ns on outputs (runs/views.rst).
 export VIEWS_INPUT_TOLERANCE = 0.05
 export VIEWS_OUTPUT_TOLERANCE = 0.02
+
+# power estimates beside sign-off, at the corner of its power check
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                       $(SRAM_DIR)/lib/$(BUFFER_MACRO)_typ_1p20V_25C.lib \
+                       $(SRAM_DIR)/lib/$(BANK_MACRO)_typ_1p20V_25C.lib
+export TYP_SUPPLY = 1.20
