@@ -411,6 +411,28 @@ test-shift-power: $(SHIFT_DIR)/shift.saif $(FLOW_DIR)/final.odb checks/shift_pow
 	@grep -h "^drop" $(SHIFT_DIR)/single_feed/shift_power.rpt
 	@echo "shift-power failed the grid fed at a single point, as it must"
 
+# metal density of the GDS against the kit's density rules, for the chip's fill; not judged
+KIT_TECH_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech
+PYTHON_EXE ?= python3
+DENSITY_GDS ?= $(FLOW_DIR)/final.gds
+
+density_run = $(PYTHON_EXE) checks/density.py $(1) $(KIT_TECH_DIR)/sg13g2.lyp \
+              $(KIT_TECH_DIR)/drc/rule_decks/sg13g2_tech_default.json $(2)
+.PHONY: density test-density
+
+density: $(DENSITY_GDS) checks/density.py
+	@mkdir -p $(CHECK_DIR)/density
+	@$(call timed,density) $(call density_run,$(DENSITY_GDS),$(CHECK_DIR)/density/density.rpt); \
+	  status=$$?; cat $(CHECK_DIR)/density.time; exit $$status
+
+# the same run on the bank SRAM's own layout, which has no Metal5, must fail
+test-density: checks/density.py
+	@mkdir -p $(CHECK_DIR)/density
+	@if $(call density_run,$(SRAM_DIR)/gds/$(BANK_MACRO).gds,$(CHECK_DIR)/density/bad.rpt) \
+	  > $(CHECK_DIR)/density/bad.log 2>&1; then echo "density passed a layout without Metal5"; exit 1; fi
+	@grep "has no Metal5" $(CHECK_DIR)/density/bad.log
+	@echo "density failed the layout without Metal5, as it must"
+
 # continuous integration and sign-off
 SIGNOFF_JOBS ?= 8
 SIGNOFF_OUT ?= $(BUILD)/signoff
