@@ -88,6 +88,7 @@ def main():
         f"{'layer':<10} {'gds':>7} {'density':>8} {'rule':>6} {'min':>5} {'rule':>6} {'max':>5}"
         f" {'windows':>13} {'rule':>7} {'min':>5} {'max':>5}  against the kit",
     ]
+    lowest_lines = []
     for name, min_rule, min_key, max_rule, max_key, window_rule in LAYERS:
         purposes = {}
         for purpose in ("drawing", "filler", "slit"):
@@ -129,6 +130,10 @@ def main():
             window_high = 100.0 * float(rules["MFil_k"])
             window_text = (f"{min(shares):5.1f} - {max(shares):5.1f} {window_rule:>7} {window_low:5.0f}"
                            f" {window_high:5.0f}")
+            lowest = min(range(len(shares)), key=shares.__getitem__)
+            box = window_boxes[lowest]
+            lowest_lines.append(f"{name:<10} {shares[lowest]:5.1f}% in the window {box.left:.0f} {box.bottom:.0f}"
+                                f" {box.right:.0f} {box.top:.0f} um")
             below = sum(share < window_low for share in shares)
             above = sum(share > window_high for share in shares)
             if below:
@@ -141,6 +146,7 @@ def main():
         lines.append(f"{name:<10} {gds_layer:>7} {density:7.2f}% {min_rule:>6} {low:5.0f} {max_rule:>6} {high:5.0f}"
                      f" {window_text}  {', '.join(verdicts) or 'within'}")
 
+    lines += ["", "least dense window of each layer"] + lowest_lines
     text = "\n".join(lines) + "\n"
     open(report_file, "w").write(text)
     print(text, end="")
