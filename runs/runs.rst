@@ -25,9 +25,13 @@ views                 3007554  views       --      --     --      --        --  
                                                                                  within 0.068 ns
 slew-limit            (trial)  GDS         +0.594  0.000  +0.077  0         0    69.31% utilized,
                                                                                  adopted
+shift-power           cd701ae  shift       --      --     --      --        --   70.8 mW, drop
+                               power                                             0.31% (estimate)
 ====================  =======  ==========  ======  =====  ======  ========  ===  ==============
 
-The synthesis slack is the synthesis tool's own estimate of the layout.
+The synthesis slack is the synthesis tool's own estimate of the layout. The
+shift-power row is an estimate on the routed layout of commit 3007554, with
+no timing of its own.
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run,
 as written by ``signoff run --record``; the record check compares later runs
 with it.

@@ -1,0 +1,112 @@
+Shift power and static drop estimate
+====================================
+
+In mode ``shift`` the clock gates are open, every one of the 27,439 scan
+flops takes a new bit on each edge of the 25 MHz shift clock, and the SRAMs
+are disabled. The sign-off power and drop checks run the functional workload
+only, so the shift figures below are the project's own estimate, made on the
+routed layout of commit 3007554 (the flow's inputs are unchanged since).
+
+The estimate has two steps. The scan bench runs the final netlist with
+``+window=2048``: random bits fill all 16 chains in 1,815 cycles, and the
+next 2,048 cycles of steady shifting at 40 ns are recorded as SAIF, with the
+functional inputs held low and every bit leaving a chain still checked.
+``checks/shift_power.tcl`` then reads the typical-corner Liberty (1.20 V,
+25 C, the corner of the sign-off power check), the final database, the flow's
+extracted parasitics (``final.spef``) and the shift constraints with
+``::clock_tree_built`` set and the clocks propagated, reads the activity and
+reports the power. The grid analysis takes the same instance powers and
+feeds each rail at both ends of every TopMetal1 strap, the points of
+``signoff/tdec.power.toml``. The random fill toggles each flop on about half
+the edges (0.51 transitions a cycle on the bank inputs), which is the case
+that power-aware fill methods reduce (Power-Aware Test: Addressing Power
+Challenges In DFT And Test, section Power-aware ATPG for low power designs).
+
+Commands, with 3 threads::
+
+    make THREADS=3 CHECK_THREADS=3 shift-power test-shift-power
+    make THREADS=3 CHECK_THREADS=3 scan-flush test-scan-flush
+
+Results
+-------
+
+The shift column is the estimate of ``make shift-power``; the functional
+column is the sign-off run of the same layout (``packed-signoff.rst``).
+
+=======================  ==============================  =====================
+figure                   shift, 25 MHz (estimate)        functional, 128 MHz
+=======================  ==============================  =====================
+total power              70.79 mW                        183.13 mW
+clock network            11.30 mW                        36.26 mW
+registers (sequential)   41.07 mW                        93.68 mW
+combinational            17.54 mW                        21.39 mW
+SRAMs (macro)            0.89 mW                         31.80 mW
+energy a clock cycle     2.83 nJ                         1.43 nJ
+pins with activity       634,545 of 638,249 (99.42%)     637,484, all
+static drop, VDD         3.47 mV, 0.289%                 5.85 mV, 0.49%
+static drop, VSS         3.71 mV, 0.309%                 4.75 mV, 0.40%
+=======================  ==============================  =====================
+
+The 3,704 pins without activity of their own are every pin of the ten SRAMs,
+because the simulator leaves the SRAM models out of its activity file. Their
+inputs take the activity of their drivers and their outputs rest, as they do
+in test mode. The worst VDD drop is at an output buffer on the east edge
+(``output36053``, 3124, 843 um), east of the last strap and far from its
+ends, and the worst VSS drop in the loader's logic at 1477, 605 um.
+
+The grid analysis of the script is more pessimistic than sign-off's. Run
+once by hand with the functional instance powers of the sign-off run
+(``power/instances.tsv``) set on every instance, it read 10.7 mV (0.89%) on
+VDD and 13.0 mV (1.08%) on VSS, where sign-off reads 5.85 mV and 4.75 mV.
+By the same analysis the shift drop is 0.32 (VDD) and 0.29 (VSS) of the
+functional one. That hand run is not part of the make target.
+
+``make test-shift-power`` feeds each rail at one point, the south end of its
+westmost TopMetal1 strap (``tests/cases/single_feed.power.toml``), and the
+check fails as it must::
+
+    drop        VDD  286.77 mV 23.897 % of 1.20 V, limit 3 %: FAIL
+    drop        VSS  287.53 mV 23.961 % of 1.20 V, limit 3 %: FAIL
+
+Limit for the test program
+--------------------------
+
+Shift power is 0.39 of the functional power and the shift drop is within
+0.31% of the supply on both rails, against the specification's 3% per rail,
+so all 16 chains may shift together at the specified 25 MHz. Each shift cycle
+takes about twice the energy of a functional cycle (70.79 mW x 40 ns =
+2.83 nJ against 183.13 mW x 7.8125 ns = 1.43 nJ), so the margin rests on the
+slower clock. Power grows in proportion to the shift frequency, since leakage
+is 0.04 mW. It reaches the functional 183 mW at 25 MHz x 183.13 / 70.79 =
+64.7 MHz, and the drop reaches 3% on VSS at 25 MHz x 3 / 0.309 = 243 MHz.
+The test program must therefore keep the shift clock at or below the
+specified 25 MHz, which the shift constraints time, and needs no limit on the
+number of chains shifted at once.
+
+Left out
+--------
+
+* Capture cycles, with ``scan_en`` low, are not simulated. At the shift clock
+  their energy is of the order of a shift cycle; an at-speed capture at
+  128 MHz, which the specification does not plan, would take about twice the
+  functional power for its pulses (Power-Aware Testing and Test Strategies for
+  Low Power Devices, section Relevance of power during test).
+* The simulation has no delays, so glitches are not counted (nor are they in
+  the sign-off power check).
+* The drop is static, from average power over the window. The peak current
+  at each shift edge and the dynamic drop are not estimated.
+* One corner only (typical, 1.20 V, 25 C). The SRAM power comes from the
+  kit's typical Liberty with the SRAMs disabled, mostly their clock pins.
+* Parasitics are the flow's extraction, not sign-off's own typical-corner
+  extraction.
+* Functional inputs are held low; a neighbouring block shifting at the same
+  time would toggle them. Both clocks come from one source in the bench.
+* The window holds 2,048 cycles in 81,930 ns (a quarter period before its
+  first edge), so the average is 0.01% low.
+* The grid analysis warns that metal of four SRAM supply pins is joined to no
+  wire or via (most of all ``u_cbuf.u_cbuf_even.u_macro/VDD!``) and takes it
+  as joined to the pin's nearest metal.
+
+Not run: the sign-off command, ``make own-checks`` as a whole and CI. Run
+times: the shift simulation 28.9 s, the power and grid run 9.8 s, the
+single-feed run 11.8 s, the scan flush 4.8 s.

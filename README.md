@@ -34,7 +34,9 @@ says otherwise.
 | signal layers | Metal1 to Metal5 | Metal2 to Metal5, Metal1 pin access | sign-off routing check |
 | router DRC, antennas | none | 0, 0 | sign-off routing and antenna checks |
 | static IR drop | 3% per rail | 0.49% VDD, 0.40% VSS, fed at the strap ends only | sign-off ir check |
+| static IR drop in scan shift | 3% per rail | 0.29% VDD, 0.31% VSS (estimate) | `make shift-power` |
 | power on the workload | no limit | 183 mW (typical corner, 128 MHz) | sign-off power check |
+| power in scan shift | no limit | 70.8 mW (estimate, typical corner, 25 MHz, all 16 chains) | `make shift-power` |
 | DRC of the GDS | clean, no waiver | 0 (862 rules, the extra rules included) | sign-off drc check |
 | LVS of the GDS | clean | 11 of 11 items | sign-off lvs check |
 | coverage | 90% of lines and branches | 98.6% and 97.3% | sign-off coverage check |
@@ -91,6 +93,11 @@ Open:
   read back within 0.068 ns of the block's own timing
   (`runs/views.rst`). `make signoff` does not build them yet, so no whole
   sign-off run has judged the committed views.
+- Metal density is left to the chip's fill. `make density` measures it
+  against the kit's rules without judging it: every metal layer is below
+  its global minimum (`doc/integration.rst`).
+- The shift power and drop are the project's own estimate, without capture
+  cycles and glitches (`runs/shift-power.rst`).
 - The cell count is 1.5 times the planned 100,000, because the kit has no
   flip-flop with an enable and each held register costs a multiplexer; four
   engines stay, since two would break the 720-cycle half-iteration bound.
@@ -123,6 +130,8 @@ input.
 | `make views` | the hand-off views in `build/views`: GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF, and an SDC for each mode |
 | `make update-views` | copies the built LEF and Liberty into `views/`, where sign-off compares them with a rebuild |
 | `make check-views` | reads the LEF and Liberty back in a minimal top and compares the port slacks with the block's flat timing |
+| `make shift-power` | power and static drop of the routed layout while random data shifts through every chain |
+| `make density` | metal density of the GDS against the kit's density rules |
 | `make ci` | everything that CI runs |
 | `make signoff` | every stage from a clean checkout, then the whole sign-off and the project's own checks |
 
@@ -136,12 +145,14 @@ only a run that ends in SIGNOFF PASS is signed off. Synthesis, placement and
 routing, simulation and equivalence checking use the tools named in
 `tools/README.rst`, with their versions and the step each one runs. Open
 tools do the rest: Verilator for the bench, OpenROAD for pictures, KLayout for
-the GDS. The process kit is IHP SG13G2 from the installed PDK.
+the GDS and its metal density. The process kit is IHP SG13G2 from the
+installed PDK.
 
 ## Documents
 
 - `doc/specification.rst`: the function, units, schedule, memories, clocks,
   test, floorplan and power grid.
 - `doc/interface.rst`: ports, registers, commands, conflicts and resets.
+- `doc/integration.rst`: what the chip and its test program must provide.
 - `doc/design_review.rst`: the review findings and the runs that cover them.
 - `runs/`: the table of runs and a record of each run that decided something.
