@@ -10,8 +10,11 @@ set lines {}
 foreach lib $::env(TYP_LIB_FILES) {
   read_liberty $lib
 }
+source [file join [file dirname [info script]] .. flow scenes.tcl]
 read_db $::env(FLOW_DIR)/final.odb
 read_spef $::env(FLOW_DIR)/final.spef
+# the database holds the estimates' layer values; the grid is solved with the kit's resistances
+set_kit_resistance
 set block [ord::get_db_block]
 
 # shift constraints on the built tree
