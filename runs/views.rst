@@ -157,6 +157,53 @@ less the common clock path's credit, where the hand-off SDC counts from the
 mean. On this layout the hand-off SDC reads 0.02 to 0.11 ns more slack than
 the project's SDC does on the same parasitics.
 
+On the slew-limited layout
+--------------------------
+
+The views were built again by ``make views`` (8 threads) on the layout of
+the flow with the slew limit (``slew-limit.rst``) and committed by ``make
+update-views``. Since then each corner's SPEF is the flow's own extraction
+at that corner (``final_slow.spef``, ``final_fast.spef``), with the
+technology LEF's resistances (``flow-correlation.rst``), and no longer the
+nominal file with its capacitance scaled. ``make signoff`` now builds the
+views before the sign-off run, and CI runs ``make views check-views
+test-check-views``.
+
+==================  ==============================  ============
+view                file                            bytes
+==================  ==============================  ============
+layout              ``tdec.gds``                    202,248,870
+abstract            ``tdec.lef``                    360,926
+timing, slow        ``tdec_slow_1p08V_125C.lib``    2,138,036
+timing, fast        ``tdec_fast_1p32V_m40C.lib``    2,156,791
+netlist             ``tdec.v``                      36,181,427
+parasitics, slow    ``tdec_slow_1p08V_125C.spef``   281,257,159
+parasitics, fast    ``tdec_fast_1p32V_m40C.spef``   281,257,159
+constraints, func   ``tdec_func.sdc``               7,600
+constraints, shift  ``tdec_shift.sdc``              5,102
+==================  ==============================  ============
+
+Mean insertion in ns: clk 1.9633 and apb_pclk 0.5535 at the slow corner,
+0.9308 and 0.2628 at the fast corner.
+
+======  ============  ======  ======  ====================  ==========================
+corner  ports         top     block   block's worst         largest difference
+======  ============  ======  ======  ====================  ==========================
+slow    input setup   0.9838  0.9840  ``s_axi_rready``      -0.0170 ``scan_in[7]``
+slow    input hold    0.4926  0.4929  ``apb_pwdata[2]``     +0.0127 ``scan_in[7]``
+slow    output setup  1.4383  1.4418  ``s_axi_rdata[51]``   -0.0048 ``scan_out[0]``
+slow    output hold   0.3879  0.3861  ``apb_prdata[3]``     -0.0030 ``scan_out[3]``
+fast    input setup   2.3331  2.3332  ``s_axi_rready``      -0.0129 ``scan_in[7]``
+fast    input hold    0.1486  0.1437  ``scan_in[12]``       +0.0105 ``scan_in[7]``
+fast    output setup  2.5802  2.5821  ``s_axi_rdata[51]``   -0.0021 ``s_axi_rdata[24]``
+fast    output hold   0.1256  0.1245  ``apb_prdata[3]``     +0.0013 ``scan_out[12]``
+======  ============  ======  ======  ====================  ==========================
+
+The slew limit buffers the long input nets, so the lumped-load difference
+falls from 0.067 to 0.017 ns. The input tolerance comes down to 0.05 ns,
+three times the largest measured difference; the output tolerance stays at
+0.02 ns. The planted late arc fails by 0.2130 ns.
+
 Not checked
 -----------
 
@@ -168,10 +215,10 @@ Not checked
 - The abstract was read by the top's session and sign-off compares it with a
   rebuild, but no route was made to its pins, and it was not compared with
   the GDS.
-- The views' parasitics are the flow's extraction scaled, not sign-off's own
-  extraction, so the Liberty arcs carry the difference shown above.
+- The views' parasitics are the flow's own extraction at each corner, not
+  sign-off's own extraction.
 - The hold optimism of the top on long input wires (up to 0.064 ns at the
   slow corner and 0.035 ns at the fast one) is inside the tolerance and is
   not corrected in the models.
-- ``make signoff`` does not run ``make views`` yet, so the whole sign-off
-  run has not judged the ``[[rebuilt]]`` entries.
+- The tables above the section on the slew-limited layout are those of the
+  layout of 3007554 and of the scripts before the corrected extraction.
