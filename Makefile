@@ -441,11 +441,12 @@ ROUTED_CHECKS = placement,macros,grid,routing,antenna,slack,constrained,sdc,exce
 .PHONY: ci ci-function ci-layout ci-early ci-routed own-checks layout-checks proof-checks \
         signoff signoff-run power-sources
 
-# CI runs the function checks beside the flow (6 sign-off jobs and 8 flow threads), then the
-# checks of the routed design side by side (4 sign-off jobs and two lanes of own checks at 4
-# threads each), to keep within 15 cores.
+# CI runs the function checks beside the flow (6 sign-off jobs and 8 flow threads, with the early
+# checks on 2 jobs once the design is placed), then the routed checks (6 jobs) beside two lanes of own
+# checks (4 threads each), to keep within 15 cores.
 CI_FUNCTION_JOBS ?= 6
-CI_ROUTED_JOBS ?= 4
+CI_EARLY_JOBS ?= 2
+CI_ROUTED_JOBS ?= 6
 ci:
 	$(MAKE) -j 2 --output-sync=target ci-function ci-layout
 
@@ -453,8 +454,10 @@ ci-function:
 	python3 -m model.selftest
 	signoff run signoff/tdec.toml --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_JOBS) --out $(SIGNOFF_OUT)/ci-function
 
-ci-layout: gds
-	$(MAKE) -j 3 --output-sync=target ci-early ci-routed own-checks SIGNOFF_JOBS=$(CI_ROUTED_JOBS)
+ci-layout:
+	$(MAKE) place
+	$(MAKE) -j 2 --output-sync=target ci-early gds SIGNOFF_JOBS=$(CI_EARLY_JOBS)
+	$(MAKE) -j 2 --output-sync=target ci-routed own-checks SIGNOFF_JOBS=$(CI_ROUTED_JOBS)
 
 ci-early: $(FLOW_DIR)/4_place.def
 	signoff run signoff/tdec.toml --early $(FLOW_DIR)/4_place.def -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci-early
