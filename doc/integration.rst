@@ -1,68 +1,547 @@
 Colonial-TDEC integration notes
 ===============================
 
-Colonial-TDEC is placed on the modem die as one hard macro of 3,145.44 by
-1,969.38 um. Its supply pins are the TopMetal1 straps of both rails, and
-TopMetal2 is left to the chip. This document states what the chip and its
-test program must provide beyond the ports of the interface specification.
-Figures come from the routed layout of commit 3007554.
+Colonial-TDEC is placed on the modem die as one hard macro, ``tdec``, of
+3,145.44 by 1,969.38 um in IHP SG13G2. Its 765 signal pins lie on the west,
+east and north edges, its supply pins are the TopMetal1 straps of VDD and
+VSS, and TopMetal2 is left to the chip. What is seen at the ports is given in
+the interface specification. This document gives what the chip, its clock
+tree, power grid and fill, and its test program must provide.
+
+Figures of the layout, of its views and of the project's estimates come from
+the layout of the release commit, built by the flow with the transition limit
+of the specification (section Design limits). Figures marked 3007554 come from
+the whole sign-off run of the layout of commit 3007554 (run record Whole
+sign-off run after the packed register arrays), the last whole sign-off run
+recorded in ``runs/``.
+
+Outline and pins
+----------------
+
+===============  ===========================================================
+item             value
+===============  ===========================================================
+die              3,145.44 by 1,969.38 um (6.195 mm2), long side east to west
+origin           lower-left corner of the die, (0, 0)
+LEF              ``MACRO tdec``, ``CLASS BLOCK``, ``FOREIGN tdec 0 0``,
+                 ``SIZE 3145.44 BY 1969.38``
+DEF              ``DIEAREA ( 0 0 ) ( 3145440 1969380 )``, 1,000 units per um
+GDS              top cell ``tdec``, bounding box (0, 0) to (3,145.44, 1,969.38)
+core rows        (20.16, 22.68) to (3,125.28, 1,946.70)
+orientation      R0 (north up), as delivered
+===============  ===========================================================
+
+The macro is placed in R0. The edges, pin layers and strap directions below
+hold for R0, and the read-back of the views (``make check-views``) places the
+macro in R0 at the origin of its top. A mirror or a rotation would move the
+interfaces off the edges that the floorplan gives them (specification, section
+Floorplan). A quarter turn would also turn the Metal3 edge pins and the
+TopMetal1 straps across their layers' routing direction.
+
+Each signal pin is one rectangle at the die edge, 0.72 um deep and 0.20 um
+wide: on Metal3 at the west and east edges and on Metal4 at the north edge.
+The south edge has no pin. Positions below are pin centres along the edge
+(y on the west and east edges, x on the north edge), read from the abstract
+``build/views/tdec.lef``. Each AXI master pin lies level with its slave twin.
+Neighbouring pins are 2.94 um apart on the west and east edges (2.52 um at the
+least) and 11.04 um apart on the north edge.
+
+================  =============================  =====  ======  ===========  ======================
+interface         ports                          edge   layer   pins         centres (um)
+                                                                (in / out)
+================  =============================  =====  ======  ===========  ======================
+soft input        ``s_soft_*``                   west   Metal3  33 / 1       y 1,640.52 to 1,735.44
+AXI slave         ``s_axi_*``                    west   Metal3  200 / 82     y 829.08 to 1,637.58
+AXI master        ``m_axi_*``                    east   Metal3  82 / 200     y 829.08 to 1,637.58
+decoded stream    ``m_dec_*``                    east   Metal3  1 / 34       y 728.28 to 826.14
+APB               ``apb_*`` but clock and reset  north  Metal4  54 / 34      x 1,629.12 to 2,616.96
+clocks            ``clk``, ``apb_pclk``          north  Metal4  2 / 0        x 2,628.00 to 2,639.04
+resets            ``rst_n``, ``axi_aresetn``,    north  Metal4  3 / 0        x 2,650.08 to 2,672.64
+                  ``apb_presetn``
+test controls     ``scan_en``, ``test_mode``     north  Metal4  2 / 0        x 2,683.68 to 2,694.72
+stop and status   ``stop_req``, ``status_*``     north  Metal4  0 / 5        x 2,705.76 to 2,749.92
+scan chains       ``scan_in[15:0]``,             north  Metal4  16 / 16      x 2,761.44 to 3,105.12
+                  ``scan_out[15:0]``
+================  =============================  =====  ======  ===========  ======================
+
+The west edge holds 316 pins, the east edge 317 and the north edge 132. On the
+north edge ``scan_in[0]`` to ``scan_in[15]`` come first from west to east,
+then ``scan_out[0]`` to ``scan_out[15]`` from x 2,938.56 um.
+
+The inputs were timed with an ``sg13g2_buf_4`` driving each of them and the
+outputs with a load of 15 fF. The timing models allow at most 0.6 ns of transition at
+any pin (specification, Design limits) and 0.3 pF of load on an output. The
+abstract gives the antenna data of each pin (gate area and partial metal area
+inside the block) for the chip's antenna check.
+
+Clocks
+------
+
+=========  =========  ==========  ==============================================
+clock      port       period      domain
+=========  =========  ==========  ==============================================
+core       clk        7.8125 ns   every unit but the APB slave
+APB        apb_pclk   25 ns       APB slave and its registers, asynchronous to
+                                  ``clk``
+scan       both       40 ns       mode ``shift``, both clocks at 25 MHz
+=========  =========  ==========  ==============================================
+
+The two clocks need no phase relation in either mode. Inside the block,
+paths were timed with a setup uncertainty of 0.25 ns and a hold uncertainty
+of 0.05 ns on ``clk`` (0.75 ns and 0.05 ns on ``apb_pclk``), so the jitter of
+the clock delivered to each port must stay within these figures.
+
+Each clock reaches the registers through the block's clock tree. The insertion
+delay, the mean arrival of the clock at the registers after its edge at the
+port, was measured on the routed layout with its extracted parasitics by
+``make views`` and is written at the head of both hand-off SDC files
+(``build/views/tdec_func.sdc``, ``tdec_shift.sdc``). Both modes give the same
+figures.
+
+======================  ==========  ==========
+corner                  clk         apb_pclk
+======================  ==========  ==========
+slow (1.08 V, 125 C)    1.9633 ns   0.5535 ns
+fast (1.32 V, -40 C)    0.9308 ns   0.2628 ns
+======================  ==========  ==========
+
+Port budgets count from the mean arrival of the clock at the registers, not
+from the clock port. An input budget is the time after the clock edge at the
+block's registers by which the input must be stable at the pin, and an output
+budget is the time that the chip may take from the pin to its capturing
+register, whose clock edge is taken at the same instant. The hand-off SDC
+states the same budgets against the clock port, so there each input delay is
+the budget plus the insertion and each output delay the budget less the
+insertion. For the soft input at the slow corner, for example, the input
+delay is 3.5 + 1.9633 = 5.4633 ns and the output delay of ``s_soft_tready``
+3.5 - 1.9633 = 1.5367 ns. The variable ``tdec_corner`` (``slow`` by default,
+or ``fast``) chooses the corner when the file is read.
+
+======================================  ========  ========  ========
+ports                                   clock     input     output
+======================================  ========  ========  ========
+``s_soft_*``                            clk       3.5 ns    3.5 ns
+``s_axi_*``                             clk       4.3 ns    4.3 ns
+``m_axi_*``                             clk       3.9 ns    3.9 ns
+``m_dec_*``                             clk       3.1 ns    3.1 ns
+``stop_req``, ``status_*``              clk                 3.1 ns
+``apb_*``                               apb_pclk  12.5 ns   12.5 ns
+``scan_en``, ``test_mode``              clk       3.1 ns
+``scan_in[14:0]``, ``scan_out[14:0]``   clk       3.1 ns    3.1 ns
+``scan_in[15]``, ``scan_out[15]``       apb_pclk  3.1 ns    3.1 ns
+every port but the clocks, ``shift``    either    10 ns     10 ns
+======================================  ========  ========  ========
+
+The hold budgets (``-min``) are 0 ns on all ports, so an input must hold its
+value until the clock edge reaches the block's registers. For the chip's clock
+tree, the ``clk`` and ``apb_pclk`` pins of the block are sinks with the
+insertion above behind them. Balanced that much earlier than the chip's own
+registers, they clock the block's registers together with the chip's, and the
+budgets then hold as stated.
+
+The registers at the ports lie close to the mean arrival. After the clock
+tree was built (``make cts``, ``build/flow/reports/5_cts_clock_spread.rpt``,
+estimated wires), their arrival was spread as follows. The block's timing
+covers this spread, and sign-off's clocks check holds it within 0.5 ns for
+``clk`` and 0.75 ns for ``apb_pclk`` of the mean.
+
+==========  ======  ===============  ==================  ===============
+clock       corner  port registers   arrival             mean of all
+                                                         registers
+==========  ======  ===============  ==================  ===============
+clk         slow    1,344            1.950 to 2.022 ns   1.987 ns
+clk         fast    1,344            1.024 to 1.089 ns   1.053 ns
+apb_pclk    slow    197              0.538 to 0.550 ns   0.546 ns
+apb_pclk    fast    197              0.271 to 0.279 ns   0.275 ns
+==========  ======  ===============  ==================  ===============
+
+Through the ports, the block meets its budgets with the following worst
+slack, read flat on the final netlist with the corner's parasitics and the
+functional hand-off SDC (``make check-views``,
+``build/checks/views/check.log``).
+
+======  ============  ========  ======================
+corner  check         slack     port
+======  ============  ========  ======================
+slow    input setup   0.984 ns  ``s_axi_rready``
+slow    input hold    0.493 ns  ``apb_pwdata[2]``
+slow    output setup  1.442 ns  ``s_axi_rdata[51]``
+slow    output hold   0.386 ns  ``apb_prdata[3]``
+fast    input setup   2.333 ns  ``s_axi_rready``
+fast    input hold    0.144 ns  ``scan_in[12]``
+fast    output setup  2.582 ns  ``s_axi_rdata[51]``
+fast    output hold   0.125 ns  ``apb_prdata[3]``
+======  ============  ========  ======================
+
+These readings use the flow's extraction. The whole sign-off run gave the
+worst setup slack of both modes and all corners as +0.356 ns (functional
+mode, slow corner) and the worst hold slack as +0.059 ns (fast corner)
+(3007554).
+
+Resets
+------
+
+Each reset is active low and belongs to one clock. It asserts asynchronously
+and is released through a two-stage reset synchronizer (``tdec_reset_sync``)
+of its own clock, so the logic behind it leaves reset at the second rising
+edge of that clock after the release reaches the synchronizer. What a reset
+of each domain alone does is given in the specification (section Clocks and
+resets) and the interface specification (section Resets). No port accepts a
+transfer while the logic behind it is in reset.
+
+=================  ================  ==============================  ================================
+port               synchronizer      logic reset                     ports while in reset
+=================  ================  ==============================  ================================
+``rst_n``          ``u_core_reset``  combiner and combining buffer,  ``s_soft_tready``,
+                   on clk            loader, crossbar, banks'        ``m_dec_tvalid``, ``stop_req``
+                                     registers, engines, early-stop  and ``status_*`` at 0, and an
+                                     unit, scheduler, and the core   APB command ends with
+                                     side of the APB crossings       ``apb_pslverr``
+``axi_aresetn``    ``u_axi_reset``   both pass-through slices        every valid and ready output of
+                   on clk                                            ``s_axi_*`` and ``m_axi_*`` at
+                                                                     0, also in the first cycle after
+                                                                     the release
+``apb_presetn``    ``u_apb_reset``   APB slave and its registers     ``apb_pready`` at 0
+                   on apb_pclk
+=================  ================  ==============================  ================================
+
+The SRAM contents are not reset. A core reset keeps the APB configuration,
+and an APB reset leaves a running decode to finish with the configuration it
+captured at START.
+
+In functional operation each reset port has no input delay. The constraints
+bound its delay to the synchronizer to 7.8 ns (``set_max_delay 7.8
+-ignore_clock_latency``) and remove the hold check (``set_false_path -hold``),
+and the hand-off SDC keeps both lines. The timing models carry the bound as a
+setup arc of the reset against its own clock (``rst_n`` and ``axi_aresetn``
+against ``clk``, ``apb_presetn`` against ``apb_pclk``). At the slow corner the
+block reading of ``make check-views`` leaves 5.60 ns of the bound on
+``rst_n``, 7.10 ns on ``axi_aresetn`` and 7.21 ns on ``apb_presetn``.
+
+The chip must provide the following.
+
+* Each reset may be asserted at any time and alone, with the other domains
+  running, and the three may be released in any order.
+* The release needs no timing against the clock. At the chip level each reset
+  net needs only a bound on its delay, as in the hand-off SDC, and no hold
+  check.
+* The domain's clock must run for two rising edges after the release before
+  its logic leaves reset. Assertion needs no clock.
+* A reset must be free of glitches, because any low pulse that reaches a
+  synchronizer resets its domain.
+* ``test_mode`` must be 0 in functional operation. In test mode each reset
+  goes from its port to the registers directly, bypassing the synchronizer,
+  and mode ``shift`` times the resets as inputs with the 10 ns budget.
 
 Supply
 ------
 
+The supply pins are vertical TopMetal1 straps, 4.0 um wide, that run the full
+height of the die from y = 0 to y = 1,969.38 um. The two rails alternate, each
+at a pitch of 72.96 um, so a VDD strap lies 36.48 um east of each VSS strap.
+Strap k of a rail has its centre at the first centre plus 72.96 k um. The
+abstract lists each strap as a rectangle of its pin, and
+``signoff/tdec.power.toml`` lists the same centres as feed points.
+
+=====  ======  ============  =============  ========  ========
+rail   straps  first centre  last centre    pitch     width
+=====  ======  ============  =============  ========  ========
+VSS    43      x 38.40 um    x 3,102.72 um  72.96 um  4.0 um
+VDD    42      x 74.88 um    x 3,066.24 um  72.96 um  4.0 um
+=====  ======  ============  =============  ========  ========
+
 The chip feeds the block from its TopMetal2 straps where they cross the
-block's TopMetal1 straps, at least at both ends of every strap of both rails,
-as the specification's section Power grid states. The static drop was judged
-with exactly those feed points.
+block's TopMetal1 straps. It must feed every strap of both rails at least at
+both ends, at the north and south edges of the die, as the specification
+(section Power grid) requires. The static drop was judged with these feed
+points only, 1 um inside the die edge (84 points on VDD and 86 on VSS). Each
+further crossing lowers the drop.
 
-Scan test
----------
+The current per rail is the functional power at the typical corner divided by
+the supply of 1.20 V. The Liberty models of the block carry no power data.
 
-The sixteen chains shift with ``scan_en`` and ``test_mode`` at 1 and both
-clocks at 40 ns. In test mode the clock gates are open and every SRAM is
-disabled. The project's estimate for steady shifting of random data through
-all chains at once (``make shift-power``, ``runs/shift-power.rst``) is:
+==============================  ===================  ===========================
+figure                          functional, 128 MHz  scan shift, 25 MHz
+==============================  ===================  ===========================
+power, typical corner           183.13 mW (3007554)  68.73 mW (estimate)
+current per rail                152.6 mA (3007554)   57.3 mA (estimate)
+mean current a strap, VDD/VSS   3.6/3.5 mA           1.4/1.3 mA (estimate)
+                                (3007554)
+static drop, VDD                5.85 mV, 0.49%       2.48 mV, 0.207% (estimate)
+                                (3007554)
+static drop, VSS                4.75 mV, 0.40%       2.28 mV, 0.190% (estimate)
+                                (3007554)
+==============================  ===================  ===========================
 
-=====================  =================================
-figure                 shift at 25 MHz, typical corner
-=====================  =================================
-power                  70.8 mW
-static drop, VDD       3.47 mV (0.29%)
-static drop, VSS       3.71 mV (0.31%)
-=====================  =================================
+The functional figures come from the power and ir checks of the sign-off run
+of 3007554, on the bench's sustained workload. The shift figures come from
+``make shift-power`` on the layout of the release commit (see Test).
 
-This is 0.39 of the power of the functional workload at 128 MHz, and the drop
-is well within the specification's 3% per rail. The test program must keep
-the shift clock at or below 25 MHz. All sixteen chains may shift together.
-Power rises in proportion to the shift clock and would reach the functional
-183 mW at about 65 MHz. Capture cycles were not estimated.
+The drop limit is 3% of the supply on each rail (36 mV at 1.20 V). The
+specification (section Power grid) gives all of it to this level. The block's
+drop is judged from ideal supplies at the feed points, and the drop of the
+chip's grid up to those points adds to it.
+
+Layers and keep-outs
+--------------------
+
+Inside the block, signals route on Metal2 to Metal5, with Metal1 for pin
+access only. The standard-cell rails are on Metal1, the grid straps on Metal5
+(horizontal, 2.4 um at a pitch of 60.48 um) and TopMetal1 (the supply pins
+above), and the SRAM supply pins on Metal4. TopMetal2 holds no shape of the
+block and is free for the chip over the whole block, for power straps and
+for signal routing. The abstract obstructs the other layers as follows.
+
+==========  ==============================================================
+layer       obstruction in the abstract
+==========  ==============================================================
+Metal1      the whole die
+Metal2      the whole die
+Metal3      the whole die, except a strip 1.32 um deep along the west and
+            east edges, where the obstruction stops 0.6 um short of each pin
+Metal4      the whole die, except a strip 1.32 um deep along the north edge,
+            where the obstruction stops 0.6 um short of each pin
+Metal5      the whole die
+TopMetal1   the whole die, except the 85 straps and 1.64 um on either side
+            of each
+TopMetal2   none
+==========  ==============================================================
+
+The chip therefore reaches the pins from outside the outline on Metal3 and
+Metal4, and the straps from TopMetal2 through TopVia2. Over the block it
+places nothing on Metal1 to TopMetal1 but the fill of the merged layout (see
+Metal density).
+
+Test
+----
+
+==================  ====================================================
+port                use in test
+==================  ====================================================
+``test_mode``       1 throughout test: the clock gates are open, each
+                    reset comes from its port and the SRAMs are disabled
+``scan_en``         1 while the chains shift, 0 for capture
+``scan_in[i]``      input of chain i (0 to 15)
+``scan_out[i]``     output of chain i
+==================  ====================================================
+
+All flops are scan flops. The chains were stitched by placement and are
+given by ``build/flow/reports/4_place_scan.rpt`` (``make place``). No chain
+crosses a clock domain, and no chain ends on the first stage of a
+synchronizer.
+
+========================================  ==========  ===============
+chains                                    clock       flops in each
+========================================  ==========  ===============
+0, 2, 3, 5, 6, 8, 9, 11, 12, 14           clk         1,806
+1, 4, 7, 10, 13                           clk         1,807
+15                                        apb_pclk    344
+========================================  ==========  ===============
+
+The chains hold 27,439 flops. In mode ``shift``, ``scan_en`` and
+``test_mode`` are 1, the three resets are held high, and both clocks run at
+40 ns (25 MHz). Filling the longest chain takes 1,807 cycles, 72.3 us. The
+bench of ``make shift-power`` shifted random data through all 16 chains of
+the final netlist of the release layout and checked each bit leaving a
+chain, with no wrong bit. ``make scan-flush`` runs the same check alone.
+
+The SRAM arrays are not reached by scan. Their enables are held low in test
+mode and their BIST inputs are tied inactive inside the block, so the chip's
+test program has no access to the arrays through these ports.
+
+The shift power and its static drop are the project's estimate (``make
+shift-power``, ``build/checks/shift_power/shift_power.rpt``) on the layout of
+the release commit. It records 2,048 cycles of steady shifting of random data
+through all chains at once, and reads the power at the typical corner (1.20 V,
+25 C) with the flow's extracted parasitics. The drop is solved with the feed
+points of the sign-off drop check.
+
+=====================  ==============================
+figure                 shift at 25 MHz (estimate)
+=====================  ==============================
+total power            68.73 mW
+clock network          9.14 mW
+registers              39.94 mW
+combinational          18.77 mW
+SRAMs (macros)         0.88 mW
+energy a shift cycle   2.75 nJ
+static drop, VDD       2.48 mV, 0.207%
+static drop, VSS       2.28 mV, 0.190%
+=====================  ==============================
+
+The estimate leaves out the following.
+
+* Capture cycles (``scan_en`` at 0) are not simulated.
+* Glitches are not counted, because the simulation has no delays.
+* The drop is static, from the mean power over the window. The peak current
+  at each shift edge and the dynamic drop are not estimated.
+* One corner only, the typical one, with the flow's extraction rather than
+  sign-off's.
+* Functional inputs are held at 0, and both clocks come from one source.
+* The SRAM pins have no activity in the simulation. The macros' power comes
+  from the kit's typical Liberty with the macros disabled.
+* The grid analysis takes the metal of four SRAM supply pins, which no wire
+  or via of the block joins, as joined to the pin's nearest metal.
+
+The test program must keep the shift clock at or below 25 MHz, the frequency
+that mode ``shift`` times, and may shift all 16 chains at once. At 25 MHz the
+shift drop is below a tenth of the specification's 3% per rail, and the
+shift power is below the functional power of 183 mW (3007554). Power grows
+in proportion to the shift clock. Capture (``scan_en`` at 0, ``test_mode`` at
+1) is not a mode of the constraints. Its paths are the functional ones, timed
+at 7.8125 ns in mode ``func``, and the resets from the ports are timed in mode
+``shift``. The test program must therefore capture at the shift clock, as the
+specification plans no at-speed capture.
 
 Metal density
 -------------
 
-The block holds no metal fill, and its density is not signed off. The chip's
-fill must complete it, running on the merged GDS so that it sees the block's
-own shapes. ``make density`` measures the block's drawn metal over the die
-and in 800 by 800 um windows at a 400 um step against the kit's density
-rules:
+The block holds no metal fill, and sign-off does not check its density.
+``make density`` measures the drawn metal of the GDS of the release layout
+(``build/flow/final.gds``, the metal of the SRAMs included) over the die and in
+28 windows of 800 by 800 um at a 400 um step, against the kit's density
+rules, and reports the figures without judging them
+(``build/checks/density/density.rpt``).
 
-==========  =======  ============  =============  ==========================
-layer       density  global rule   windows        windowed rule
-==========  =======  ============  =============  ==========================
-Metal1      31.9%    35 to 60%     30.9 to 33.2%  25 to 75% (M1Fil.h, .k)
-Metal2      17.3%    35 to 60%     9.6 to 31.9%   25 to 75% (M2Fil.h, .k)
-Metal3      21.9%    35 to 60%     14.0 to 35.9%  25 to 75% (M3Fil.h, .k)
-Metal4      19.1%    35 to 60%     8.1 to 37.7%   25 to 75% (M4Fil.h, .k)
-Metal5      15.3%    35 to 60%     8.0 to 25.8%   25 to 75% (M5Fil.h, .k)
-TopMetal1   10.8%    25 to 70%     not ruled      --
-TopMetal2   0%       25 to 70%     not ruled      --
-==========  =======  ============  =============  ==========================
+==========  =======  ===============  ===============  ======================
+layer       die      global rule      windows          windows below 25%
+==========  =======  ===============  ===============  ======================
+Metal1      32.27%   35 to 60%        31.2 to 33.6%    0 of 28
+Metal2      17.23%   35 to 60%        9.7 to 32.0%     23 of 28
+Metal3      21.60%   35 to 60%        13.7 to 36.3%    20 of 28
+Metal4      18.49%   35 to 60%        6.2 to 37.6%     22 of 28
+Metal5      14.30%   35 to 60%        7.5 to 23.3%     28 of 28
+TopMetal1   10.81%   25 to 70%        not ruled
+TopMetal2   0%       25 to 70%        not ruled
+==========  =======  ===============  ===============  ======================
 
 The global rules are M1.j and M1.k, M2.j to M5.k, TM1.c and TM1.d, and TM2.c
-and TM2.d. Every layer is below its global minimum, and 23, 20, 22 and 27 of
-the 28 windows are below 25% on Metal2 to Metal5. No layer comes near a
-maximum. The least dense windows lie in the north-east corner (Metal2 9.6%,
-Metal3 14.0%), in the north strip on Metal4 (8.1%) and in the south-east
-corner on Metal5 (8.0%). The chip's fill must therefore add metal on every
-layer over the whole block, and TopMetal2 fill or straps must bring that layer
-to 25%. The figures of the chip as a whole, with its fill, decide the rules.
+and TM2.d. The windowed rules M1Fil to M5Fil ask for 25% to 75% in each
+window. Each layer is below its global minimum, and no layer comes near a
+maximum. The least dense windows are (1,600, 1,169) to (2,400, 1,969) um on
+Metal2 (9.7%), Metal3 (13.7%) and Metal4 (6.2%), in the north strip, and
+(2,345, 0) to (3,145, 800) um on Metal5 (7.5%), at the south-east corner.
+
+The chip's fill must therefore add metal on all layers over the whole block,
+running on the merged GDS so that it sees the block's shapes, and its
+TopMetal2 fill or straps must bring that layer to 25%. The density of the chip
+with its fill decides the rules. The block's views carry no fill, so the
+capacitance that fill adds to the block's wires is in neither the hand-off
+SPEF nor the timing models.
+
+Hand-off files
+--------------
+
+The hand-off views are built by ``make views`` into ``build/views`` from the
+final database of the layout of the release commit, in the release run that
+``runs/`` records. The abstract and the two timing models are also committed
+under ``views/`` (``make update-views``), and the built copies are equal to
+them byte for byte. Sign-off's rebuilt check compares the committed files
+with those built (``[[rebuilt]]`` in ``signoff/tdec.toml``). The other files
+are built only.
+
+=============================  ===================  ============  =========  ==================
+file                           view                 bytes         committed  built by
+=============================  ===================  ============  =========  ==================
+``tdec.gds``                   layout               202,248,870   no         ``make gds``,
+                                                                             ``make views``
+``tdec.lef``                   abstract             360,926       yes        ``make views``
+``tdec_slow_1p08V_125C.lib``   timing, slow corner  2,138,036     yes        ``make views``
+``tdec_fast_1p32V_m40C.lib``   timing, fast corner  2,156,791     yes        ``make views``
+``tdec.v``                     netlist              36,181,427    no         ``make views``
+``tdec_slow_1p08V_125C.spef``  parasitics, slow     281,257,159   no         ``make views``
+``tdec_fast_1p32V_m40C.spef``  parasitics, fast     281,257,159   no         ``make views``
+``tdec_func.sdc``              constraints, func    7,600         no         ``make views``
+``tdec_shift.sdc``             constraints, shift   5,102         no         ``make views``
+=============================  ===================  ============  =========  ==================
+
+* The GDS is a copy of ``build/flow/final.gds``, which ``make gds`` streams
+  from the final DEF with the layouts of the kit's cells and SRAMs.
+* The abstract is the macro at the die size, with the pins, straps and
+  obstructions given above (``flow/views/abstract.tcl`` and
+  ``flow/views/abstract.py``).
+* The timing models are written for each corner from the functional
+  constraints without port drivers, with the clocks propagated through the
+  built tree (``flow/views/timing_model.tcl``). Each arc has an early and a
+  late timing group, the area is that of the die, and there is no power data.
+* The netlist is the final netlist without supply pins
+  (``checks/write_netlist.tcl``).
+* Each corner's SPEF is the flow's final extraction at that corner, with the
+  kit's resistances and the capacitance scaled by 1.12 at the slow corner and
+  0.88 at the fast one, as sign-off scales its extraction.
+* Each mode's SDC is the project's constraints read on the final database,
+  with the measured insertion in place of the mean-arrival helper and the
+  port sets written out by name (``flow/views/handoff_sdc.tcl``).
+
+``make check-views`` reads the views back. It places the block from its
+abstract in a minimal top, reads the top with the timing model and the
+functional hand-off SDC, and reads the final netlist flat with the corner's
+SPEF and the same SDC. It then compares the setup and hold slack through each
+of the 365 timed inputs and 372 outputs at both corners, and fails where the
+two differ by more than 0.05 ns on an input or 0.02 ns on an output
+(``VIEWS_INPUT_TOLERANCE``, ``VIEWS_OUTPUT_TOLERANCE`` in ``flow/config.mk``).
+On the layout of the release commit it passed
+(``build/checks/views/check.log``).
+
+======  ============  ========  ========  =====================================
+corner  ports         top       block     largest difference
+======  ============  ========  ========  =====================================
+slow    input setup   0.9838    0.9840    -0.0170 ns at ``scan_in[7]``
+slow    input hold    0.4926    0.4929    +0.0127 ns at ``scan_in[7]``
+slow    output setup  1.4383    1.4418    -0.0048 ns at ``scan_out[0]``
+slow    output hold   0.3879    0.3861    -0.0030 ns at ``scan_out[3]``
+fast    input setup   2.3331    2.3332    -0.0129 ns at ``scan_in[7]``
+fast    input hold    0.1486    0.1437    +0.0105 ns at ``scan_in[7]``
+fast    output setup  2.5802    2.5821    -0.0021 ns at ``s_axi_rdata[24]``
+fast    output hold   0.1256    0.1245    +0.0013 ns at ``scan_out[12]``
+======  ============  ========  ========  =====================================
+
+The top and block columns are the worst slack in ns. The resets are printed
+and not compared, because their bound leaves out the clock tree that the
+model's arcs contain. ``make test-check-views`` makes one clock-to-output arc
+of the slow model 0.2 ns late, and the check must then fail on that port.
+
+Not signed off inside the block
+-------------------------------
+
+The following are outside the sign-off of the block, or are estimates.
+
+* The SRAMs (``RM_IHPSG13_1P_512x64_c2_bm_bist``,
+  ``RM_IHPSG13_2P_512x32_c2_bm_bist``) are the kit's macros, taken as
+  delivered, with the kit's GDS, LEF, Liberty and Verilog models. Sign-off's
+  DRC and LVS treat them as black boxes. Their pins are compared, and spacing
+  and shorts to their metal are checked, but nothing inside them. The macros
+  check holds their LEF, Liberty and models to the same pins and their supply
+  pins to the grid.
+* The SRAMs' timing rests on the kit's Liberty. At the fast corner it is the
+  kit's only fast model, at 1.32 V and -55 C, beside the cells' -40 C. Their
+  power rests on the kit's typical Liberty.
+* Metal density is not checked (see Metal density).
+* Shift power and its drop are the project's estimate, and capture power is
+  not estimated. Capture is not timed as a mode of its own (see Test).
+* The static drop is judged with ideal supplies at the assumed feed points.
+  Dynamic drop is not analysed, and sign-off's drop check does not judge
+  current density in the grid or the wires.
+* Power leaves out glitches, in the sign-off power check as in the shift
+  estimate.
+* The slow and fast corners' parasitics are the kit's nominal extraction with
+  the capacitance scaled by 1.12 and 0.88.
+* Sign-off's equivalence checks compare the netlists with ``scan_en`` at 0
+  and leave the scan outputs out. The scan shift is covered by the project's
+  scan simulation through all 16 chains (``make scan-flush``). In the sign-off
+  run of 3007554 one register of the final netlist
+  (``u_es.u_crc.remainder[6]``) was compared with the RTL over random runs
+  only, with no difference.
+* Sign-off's crossing check searches mode ``func`` only and checks the
+  structure of each crossing. The stability of the held data is left to the
+  bench.
+* The views were read back by the same timer that wrote them. The models
+  leave out the bounds of the clock crossings, the shift mode has no timing
+  model, and its hand-off SDC was read only on the block. The abstract was
+  read by the top of ``make check-views`` and compared with a rebuild, but no
+  route was made to its pins and it was not compared with the GDS.
+* The views' parasitics are the flow's extraction, not sign-off's own. On the
+  layout of 3007554 the flow's routed slack lay within 19 ps of sign-off's, or
+  below it (run record Flow timing against sign-off).
+* The views cover the slow and fast corners. Sign-off also times the typical
+  corner, for which no view is delivered.
