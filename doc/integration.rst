@@ -10,10 +10,9 @@ tree, power grid and fill, and its test program must provide.
 
 Figures of the layout, of its views and of the project's estimates come from
 the layout of the release commit, built by the flow with the transition limit
-of the specification (section Design limits). Figures marked 3007554 come from
-the whole sign-off run of the layout of commit 3007554 (run record Whole
-sign-off run after the packed register arrays), the last whole sign-off run
-recorded in ``runs/``.
+of the specification (section Design limits). Sign-off figures come from the
+whole sign-off run of ``make signoff`` on a clean checkout of the release
+commit (run record Release 1.0: one clean make signoff).
 
 Outline and pins
 ----------------
@@ -174,9 +173,8 @@ fast    output hold   0.125 ns  ``apb_prdata[3]``
 ======  ============  ========  ======================
 
 These readings use the flow's extraction. The whole sign-off run gave the
-worst setup slack of both modes and all corners as +0.356 ns (functional
-mode, slow corner) and the worst hold slack as +0.059 ns (fast corner)
-(3007554).
+worst setup slack of both modes and all corners as +0.600 ns (functional
+mode, slow corner) and the worst hold slack as +0.077 ns (fast corner).
 
 Resets
 ------
@@ -263,18 +261,15 @@ the supply of 1.20 V. The Liberty models of the block carry no power data.
 ==============================  ===================  ===========================
 figure                          functional, 128 MHz  scan shift, 25 MHz
 ==============================  ===================  ===========================
-power, typical corner           183.13 mW (3007554)  68.73 mW (estimate)
-current per rail                152.6 mA (3007554)   57.3 mA (estimate)
-mean current a strap, VDD/VSS   3.6/3.5 mA           1.4/1.3 mA (estimate)
-                                (3007554)
-static drop, VDD                5.85 mV, 0.49%       2.48 mV, 0.207% (estimate)
-                                (3007554)
-static drop, VSS                4.75 mV, 0.40%       2.28 mV, 0.190% (estimate)
-                                (3007554)
+power, typical corner           177.96 mW            68.73 mW (estimate)
+current per rail                148.3 mA             57.3 mA (estimate)
+mean current a strap, VDD/VSS   3.5/3.4 mA           1.4/1.3 mA (estimate)
+static drop, VDD                5.17 mV, 0.43%       2.48 mV, 0.207% (estimate)
+static drop, VSS                4.82 mV, 0.40%       2.28 mV, 0.190% (estimate)
 ==============================  ===================  ===========================
 
-The functional figures come from the power and ir checks of the sign-off run
-of 3007554, on the bench's sustained workload. The shift figures come from
+The functional figures come from the power and ir checks of the release's
+sign-off run, on the bench's sustained workload. The shift figures come from
 ``make shift-power`` on the layout of the release commit (see Test).
 
 The drop limit is 3% of the supply on each rail (36 mV at 1.20 V). The
@@ -386,7 +381,7 @@ The estimate leaves out the following.
 The test program must keep the shift clock at or below 25 MHz, the frequency
 that mode ``shift`` times, and may shift all 16 chains at once. At 25 MHz the
 shift drop is below a tenth of the specification's 3% per rail, and the
-shift power is below the functional power of 183 mW (3007554). Power grows
+shift power is below the functional power of 178 mW. Power grows
 in proportion to the shift clock. Capture (``scan_en`` at 0, ``test_mode`` at
 1) is not a mode of the constraints. Its paths are the functional ones, timed
 at 7.8125 ns in mode ``func``, and the resets from the ports are timed in mode
@@ -528,8 +523,8 @@ The following are outside the sign-off of the block, or are estimates.
   the capacitance scaled by 1.12 and 0.88.
 * Sign-off's equivalence checks compare the netlists with ``scan_en`` at 0
   and leave the scan outputs out. The scan shift is covered by the project's
-  scan simulation through all 16 chains (``make scan-flush``). In the sign-off
-  run of 3007554 one register of the final netlist
+  scan simulation through all 16 chains (``make scan-flush``). In the release's
+  sign-off run one register of the final netlist
   (``u_es.u_crc.remainder[6]``) was compared with the RTL over random runs
   only, with no difference.
 * Sign-off's crossing check searches mode ``func`` only and checks the
@@ -541,7 +536,8 @@ The following are outside the sign-off of the block, or are estimates.
   read by the top of ``make check-views`` and compared with a rebuild, but no
   route was made to its pins and it was not compared with the GDS.
 * The views' parasitics are the flow's extraction, not sign-off's own. On the
-  layout of 3007554 the flow's routed slack lay within 19 ps of sign-off's, or
-  below it (run record Flow timing against sign-off).
+  layout of the release the flow's routed slack lay within 9 ps of sign-off's
+  at both corners and in both modes (run record Release 1.0: one clean make
+  signoff).
 * The views cover the slow and fast corners. Sign-off also times the typical
   corner, for which no view is delivered.

@@ -529,7 +529,7 @@ counted as its scan twin, the standard cells cover 2,815,602 um2 and the ten
 SRAMs 1,505,406 um2. At 63% utilization and 1.6:1 this gives the outline
 above: a die of 3,145.44 by 1,969.38 um, 6.195 mm2, aspect 1.597.
 
-The planned size is the measured one: 149,658 standard cells and the ten
+The planned size is the measured one: 149,648 standard cells and the ten
 SRAMs at synthesis of the present RTL and constraints (149,296 before the
 design limit on transitions), and 2.820 mm2 of cells at the start of
 placement (2.816 mm2 at the freeze). It lies about half above the first estimate of 100,000 cells

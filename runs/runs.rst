@@ -25,13 +25,15 @@ views                 3007554  views       --      --     --      --        --  
                                                                                  within 0.068 ns
 slew-limit            (trial)  GDS         +0.594  0.000  +0.077  0         0    69.31% utilized,
                                                                                  adopted
-shift-power           cd701ae  shift       --      --     --      --        --   70.8 mW, drop
-                               power                                             0.31% (estimate)
+shift-power           a4a7179  shift       --      --     --      --        --   68.7 mW, drop
+                               power                                             0.21% (estimate)
+release-1.0           a4a7179  sign-off    +0.600  0.000  +0.077  0         0    die 6.195 mm2,
+                                                                                 69.31% utilized
 ====================  =======  ==========  ======  =====  ======  ========  ===  ==============
 
 The synthesis slack is the synthesis tool's own estimate of the layout. The
-shift-power row is an estimate on the routed layout of commit 3007554, with
-no timing of its own.
+shift-power row is an estimate on the release layout, with no timing of its
+own; the release row gives the sign-off slack of the release commit.
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run,
 as written by ``signoff run --record``; the record check compares later runs
 with it.

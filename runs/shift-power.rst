@@ -4,8 +4,10 @@ Shift power and static drop estimate
 In mode ``shift`` the clock gates are open, every one of the 27,439 scan
 flops takes a new bit on each edge of the 25 MHz shift clock, and the SRAMs
 are disabled. The sign-off power and drop checks run the functional workload
-only, so the shift figures below are the project's own estimate, made on the
-routed layout of commit 3007554 (the flow's inputs are unchanged since).
+only, so the shift figures below are the project's own estimate. The first
+estimate was made on the routed layout of commit 3007554; the figures below
+are those of the release layout (commit a4a7179, ``release-1.0.rst``), from
+the ``make shift-power`` of its ``make signoff``.
 
 The estimate has two steps. The scan bench runs the final netlist with
 ``+window=2048``: random bits fill all 16 chains in 1,815 cycles, and the
@@ -31,54 +33,57 @@ Results
 -------
 
 The shift column is the estimate of ``make shift-power``; the functional
-column is the sign-off run of the same layout (``packed-signoff.rst``).
+column is the sign-off run of the same layout (``release-1.0.rst``).
 
 =======================  ==============================  =====================
 figure                   shift, 25 MHz (estimate)        functional, 128 MHz
 =======================  ==============================  =====================
-total power              70.79 mW                        183.13 mW
-clock network            11.30 mW                        36.26 mW
-registers (sequential)   41.07 mW                        93.68 mW
-combinational            17.54 mW                        21.39 mW
-SRAMs (macro)            0.89 mW                         31.80 mW
-energy a clock cycle     2.83 nJ                         1.43 nJ
-pins with activity       634,545 of 638,249 (99.42%)     637,484, all
-static drop, VDD         3.47 mV, 0.289%                 5.85 mV, 0.49%
-static drop, VSS         3.71 mV, 0.309%                 4.75 mV, 0.40%
+total power              68.73 mW                        177.96 mW
+clock network            9.14 mW                         29.57 mW
+registers (sequential)   39.94 mW                        92.51 mW
+combinational            18.77 mW                        24.09 mW
+SRAMs (macro)            0.88 mW                         31.80 mW
+energy a clock cycle     2.75 nJ                         1.39 nJ
+pins with activity       647,129 of 650,833 (99.43%)     650,068, all
+static drop, VDD         2.48 mV, 0.207%                 5.17 mV, 0.431%
+static drop, VSS         2.28 mV, 0.190%                 4.82 mV, 0.402%
 =======================  ==============================  =====================
 
 The 3,704 pins without activity of their own are every pin of the ten SRAMs,
 because the simulator leaves the SRAM models out of its activity file. Their
 inputs take the activity of their drivers and their outputs rest, as they do
-in test mode. The worst VDD drop is at an output buffer on the east edge
-(``output36053``, 3124, 843 um), east of the last strap and far from its
-ends, and the worst VSS drop in the loader's logic at 1477, 605 um.
+in test mode. The worst VDD drop is in the west engine's store at 27.8,
+919.0 um, beside the west edge, and the worst VSS drop at a clock buffer of
+the east slice at 2,991.6, 975.7 um.
 
-The grid analysis of the script is more pessimistic than sign-off's. Run
-once by hand with the functional instance powers of the sign-off run
-(``power/instances.tsv``) set on every instance, it read 10.7 mV (0.89%) on
-VDD and 13.0 mV (1.08%) on VSS, where sign-off reads 5.85 mV and 4.75 mV.
-By the same analysis the shift drop is 0.32 (VDD) and 0.29 (VSS) of the
-functional one. That hand run is not part of the make target.
+On the layout of 3007554 the first version of the script read 3.47 mV
+(0.289%) on VDD and 3.71 mV (0.309%) on VSS in shift, and, run once by hand
+with sign-off's functional instance powers, 10.7 mV and 13.0 mV where
+sign-off read 5.85 mV and 4.75 mV. It solved the grid with the database's
+layer resistances, which hold the timing estimates' values (about five times
+the technology LEF's sheet resistance on Metal2 to Metal5). The script now
+takes the LEF's resistances back first, as the flow's extraction does
+(``flow-correlation.rst``). The hand comparison with sign-off's instance
+powers was not repeated on the release layout.
 
 ``make test-shift-power`` feeds each rail at one point, the south end of its
 westmost TopMetal1 strap (``tests/cases/single_feed.power.toml``), and the
 check fails as it must::
 
-    drop        VDD  286.77 mV 23.897 % of 1.20 V, limit 3 %: FAIL
-    drop        VSS  287.53 mV 23.961 % of 1.20 V, limit 3 %: FAIL
+    drop        VDD  165.15 mV 13.762 % of 1.20 V, limit 3 %: FAIL
+    drop        VSS  163.33 mV 13.611 % of 1.20 V, limit 3 %: FAIL
 
 Limit for the test program
 --------------------------
 
 Shift power is 0.39 of the functional power and the shift drop is within
-0.31% of the supply on both rails, against the specification's 3% per rail,
+0.21% of the supply on both rails, against the specification's 3% per rail,
 so all 16 chains may shift together at the specified 25 MHz. Each shift cycle
-takes about twice the energy of a functional cycle (70.79 mW x 40 ns =
-2.83 nJ against 183.13 mW x 7.8125 ns = 1.43 nJ), so the margin rests on the
+takes about twice the energy of a functional cycle (68.73 mW x 40 ns =
+2.75 nJ against 177.96 mW x 7.8125 ns = 1.39 nJ), so the margin rests on the
 slower clock. Power grows in proportion to the shift frequency, since leakage
-is 0.04 mW. It reaches the functional 183 mW at 25 MHz x 183.13 / 70.79 =
-64.7 MHz, and the drop reaches 3% on VSS at 25 MHz x 3 / 0.309 = 243 MHz.
+is 0.04 mW. It reaches the functional 178 mW at 25 MHz x 177.96 / 68.73 =
+64.7 MHz, and the drop reaches 3% on VDD at 25 MHz x 3 / 0.207 = 362 MHz.
 The test program must therefore keep the shift clock at or below the
 specified 25 MHz, which the shift constraints time, and needs no limit on the
 number of chains shifted at once.
@@ -107,6 +112,5 @@ Left out
   wire or via (most of all ``u_cbuf.u_cbuf_even.u_macro/VDD!``) and takes it
   as joined to the pin's nearest metal.
 
-Not run: the sign-off command, ``make own-checks`` as a whole and CI. Run
-times: the shift simulation 28.9 s, the power and grid run 9.8 s, the
-single-feed run 11.8 s, the scan flush 4.8 s.
+In the release's ``make signoff`` the shift simulation took 31.1 s and the
+power and grid run 8.0 s, as part of the project's own checks.

@@ -1,0 +1,184 @@
+Release 1.0: one clean make signoff
+===================================
+
+The release commit is a4a7179. It holds the design limit on transitions
+(``slew-limit.rst``), the flow's extraction at the sign-off corners
+(``flow-correlation.rst``), the hand-off views (``views.rst``) and the
+estimate of shift power (``shift-power.rst``). The run was started from a
+fresh clone of that commit with an empty build folder::
+
+    git clone <repository> clone && cd clone
+    make signoff THREADS=8 SIGNOFF_JOBS=8
+
+``make signoff`` rebuilt synthesis and every layout stage to GDS, built the
+hand-off views, ran the whole sign-off command with ``--record``, and then
+ran the project's own checks. It took 1 h 55 min (at most 16 GB in one
+process) and ended with exit status 0.
+
+Changes since 3007554
+---------------------
+
+* No RTL change.
+* The constraints of both modes hold every transition to 0.6 ns, and repair
+  works with the test controls switching, after the tree, on global routes
+  and on extracted wires (``slew-limit.rst``).
+* The tree builder now uses inverters for most of the clock tree, and the
+  SRAM branches are taken from drivers with a rising edge only.
+* The flow extracts with the technology LEF's resistances and times each
+  scene with the capacitance of its sign-off corner (``flow-correlation.rst``).
+* ``make views`` builds the hand-off views, ``make check-views`` reads them
+  back, and ``make shift-power`` estimates power and drop in scan shift.
+* The locked limits hold the outline fixed at the freeze as a goal (die area
+  at most 6,195,000 um2), and ``signoff/pending`` is empty.
+
+Flow, stage by stage
+--------------------
+
+Slack in ns. Hold at placement is with ideal clocks; from the clock tree on,
+both modes are timed at both corners, and the table gives the functional
+mode, which binds.
+
+=============  ===========  ==========  ==========  ==========  ====================
+stage          setup slow   setup fast  hold slow   hold fast   other
+=============  ===========  ==========  ==========  ==========  ====================
+synthesis      --           --          --          --          149,648 cells and
+                                                                10 SRAMs, 27,214
+                                                                flops
+placement      +0.318       --          -0.556      --          63.10% at start,
+                                                                67.68% placed, 24 s
+clock tree     +0.610       +2.149      +0.141      +0.100      68.86%, 163 s
+global route   +0.555       +2.317      +0.140      +0.100      0 overflow, 8 diodes,
+                                                                69.28%, 43 s
+detailed       +0.594       +2.286      +0.272      +0.077      0 router DRC,
+route                                                           0 antennas, 0 slew
+                                                                violations, 183
+                                                                repair cells, 86 s
+final          +0.594       +2.281      +0.272      +0.077      69.31%, 32 s
+=============  ===========  ==========  ==========  ==========  ====================
+
+The netlist, the final DEF and the timing models were byte-equal to those of
+the trial build in ``slew-limit.rst`` and ``views.rst``, so the figures of
+those records and of ``shift-power.rst`` hold for this layout.
+
+Sign-off
+--------
+
+::
+
+    PASS  rebuilt      3 of 3 items passed, 2 s
+    PASS  design       14 of 14 items passed, 4 s
+    PASS  bench        14 of 14 items passed, 26 s
+    PASS  size         2 of 2 items passed, 33 s
+    PASS  placement    3 of 3 items passed, 52 s
+    PASS  grid         7 of 7 items passed, 112 s
+    PASS  structure    7 of 7 items passed, 116 s
+    PASS  antenna      1 of 1 items passed, 158 s
+    PASS  crossings    8 of 8 items passed, 303 s
+    PASS  coverage     3 of 3 items passed, 365 s
+    PASS  parasitics   3 of 3 items passed, 427 s
+    PASS  electrical   19 of 19 items passed, 428 s
+    PASS  corners      12 of 12 items passed, 442 s
+    PASS  slack        42 of 42 items passed, 447 s
+    PASS  macros       11 of 11 items passed, 455 s
+    PASS  exceptions   3 of 3 items passed, 982 s
+    PASS  clocks       16 of 16 items passed, 983 s
+    PASS  constrained  19 of 19 items passed, 983 s
+    PASS  sdc          23 of 23 items passed, 984 s
+    PASS  power        4 of 4 items passed, 1069 s
+    PASS  equiv        6 of 6 items passed, 1663 s
+    PASS  lvs          11 of 11 items passed, 1886 s
+    PASS  gatesim      20 of 20 items passed, 2029 s
+    PASS  rtl          7 of 7 items passed, 2066 s
+    PASS  routing      6 of 6 items passed, 2112 s
+    PASS  ir           2 of 2 items passed, 2235 s
+    PASS  mutants      2 of 2 items passed, 2549 s
+    PASS  drc          3 of 3 items passed, 6120 s
+    PASS  goals        6 of 6 items passed, 0 s
+    SIGNOFF PASS tdec: 29 passed; not applicable: lock, frozen, levels, faults, record
+
+The lock check had nothing to compare, because the fresh clone stood in a
+folder without the locked limits beside it; the release run below compared
+them. The record check wrote the run's figures to ``runs/signoff.csv``.
+
+==========================  ===========================================
+figure                      value
+==========================  ===========================================
+setup, worst                +0.600 ns (functional, slow corner)
+hold, worst                 +0.077 ns (functional, fast corner)
+goals                       die area 6,194,567 um2 (at most 6,195,000),
+                            aspect 1.597, half-iteration 699 cycles,
+                            pass-through 2 cycles
+cells                       149,648 synthesized, 180,837 placed
+cell area                   3,097,458 um2
+wire                        9.60 m, 1,335,139 vias
+power, workload             177.96 mW (clock 29.57, sequential 92.51,
+                            combinational 24.09, SRAMs 31.80, typical)
+static drop                 0.431% VDD (5.17 mV), 0.402% VSS (4.82 mV)
+clock                       latency 1.958 ns, skew 0.221 ns, port skew
+                            0.130 ns, slew 67 ps (typical)
+rtl                         27,575 of 27,576 registers and 3,064 of 3,064
+                            SRAM inputs proved; 0 differences in 64
+                            random runs of 20,000 cycles
+coverage, mutants           98.6% lines, 97.3% branches; 90% and 90%
+DRC, LVS                    0 markers of 862 rules; 11 of 11
+==========================  ===========================================
+
+Worst paths
+-----------
+
+Setup binds on the registered read of a bank, as the plan expects. The SRAM
+is clocked early (1.662 ns against 1.830 ns at its capture register) and its
+clock-to-output takes 6.913 ns at the slow corner::
+
+    Startpoint: u_bank4.u_sram.u_macro (clocked by clk)
+    Endpoint: u_bank4.a_q[31]$_DFF_PP0_
+      1.6618 ^ u_bank4.u_sram.u_macro/A_CLK
+      8.5747 ^ u_bank4.u_sram.u_macro/A_DOUT[31]
+      8.5750 ^ u_bank4.a_q[31]$_DFF_PP0_/D
+      9.1746   data required time
+      0.5996   slack (MET)
+
+Hold binds on a combining SRAM's data input at the fast corner, whose clock
+comes early by the same branch::
+
+    Startpoint: u_cbuf.mem_din[10]$_DFFE_PP0P_
+    Endpoint: u_cbuf.u_cbuf_even.u_macro (A_DIN[10])
+      1.1924   data arrival time
+      1.1149   data required time (hold 0.3636 ns)
+      0.0775   slack (MET)
+
+Flow against sign-off
+---------------------
+
+=====================  ===========  ===========
+scene, check           flow, final  sign-off
+=====================  ===========  ===========
+func slow, setup       +0.594       +0.600
+func slow, hold        +0.272       +0.263
+func fast, setup       +2.281       +2.293
+func fast, hold        +0.077       +0.077
+shift slow, setup      +6.708       +6.714
+shift slow, hold       +0.328       +0.326
+shift fast, setup      +7.376       +7.377
+shift fast, hold       +0.098       +0.098
+=====================  ===========  ===========
+
+Every flow reading lies within 9 ps of sign-off's, or below it.
+
+Own checks
+----------
+
+All passed, each also failing on its bad input:
+
+* floorplan and scan targets on the placed design, and the fanout cap on the
+  routed database (most 29 sink pins); the broken layout failed all 13 of its
+  checks;
+* equivalence: the synthesized netlist against the RTL (21 s) and the final
+  netlist against the synthesized one (287 s); both failed with an inverted
+  output;
+* the views read back within the tolerances; the late arc failed by 0.213 ns;
+* the four-state start; it failed without the pass-through reset;
+* the scan flush through all 16 chains; it failed on a broken chain;
+* the shift power estimate, 68.73 mW, drop 0.207% VDD and 0.190% VSS; it
+  failed with one feed point a rail.
+
