@@ -182,3 +182,27 @@ All passed, each also failing on its bad input:
 * the shift power estimate, 68.73 mW, drop 0.207% VDD and 0.190% VSS; it
   failed with one feed point a rail.
 
+
+Release run
+-----------
+
+On the same build, with the clone's checkout moved to 3e57eab (whose
+commits after a4a7179 change only documents, run records,
+``runs/signoff.csv`` and the CI part of the Makefile), and with the locked
+limits beside it::
+
+    signoff run signoff/tdec.toml --release -j 8
+
+ended in ``SIGNOFF PASS tdec: 31 passed; not applicable: frozen, levels,
+faults`` after 1,916 s, with exit status 0. The lock check compared the
+locked limits (2 of 2 items), and the record check found the run's figures
+equal to those in ``runs/signoff.csv`` (19 of 19). At more than 10,000
+cells the release bars run the kit's DRC deck without the extra rules,
+which the ``make signoff`` run above had included (862 rules, 0 markers).
+
+CI
+--
+
+A dry run of ``.ci/run`` on a clean clone of 9763071, with an empty HOME,
+passed in 22 min 36 s; before the checks ran side by side it took 43 min.
+The commits after 9763071 change only documents and run records.
