@@ -24,9 +24,11 @@ final: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds $(FLOW_DIR)/layout.png
 
 # A stage is redone when the content of its inputs or settings changes, not their dates: the
-# stamp file is rewritten only when the digest of its inputs differs from the one it holds.
-stamp = mkdir -p $(@D) && { sha256sum $(1) && printf '%s\n' $(foreach v,$(2),'$(v)=$($(v))'); } > $@.new && \
-        { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
+# stamp file is rewritten only when the digest of its inputs differs from the one it holds. Each
+# shell writes a digest of its own (suffixed with its process id) and renames it into place, since
+# parallel makes (the own checks, CI's lanes) may renew one stamp at the same time.
+stamp = mkdir -p $(@D) && { sha256sum $(1) && printf '%s\n' $(foreach v,$(2),'$(v)=$($(v))'); } > $@.new.$$$$ && \
+        { cmp -s $@.new.$$$$ $@ && rm $@.new.$$$$ || mv $@.new.$$$$ $@; }
 
 KIT_VARIABLES = SYNTHESIS_VERSION LAYOUT_VERSION DESIGN_NAME TECH_LEF SC_LEF ADDITIONAL_LEFS SLOW_LIB_FILES \
                 LAYER_PARASITICS_FILE DONT_USE_CELLS CLOCK_GATE_CELL
