@@ -1,11 +1,26 @@
 Release 1.0: one clean make signoff
 ===================================
 
-The release commit is a4a7179. It holds the design limit on transitions
-(``slew-limit.rst``), the flow's extraction at the sign-off corners
-(``flow-correlation.rst``), the hand-off views (``views.rst``) and the
-estimate of shift power (``shift-power.rst``). The run was started from a
-fresh clone of that commit with an empty build folder::
+Release 1.0 is commit dd3bd0d, tagged ``v1.0``. Its design, constraints,
+flow and sign-off configuration are those of a4a7179, which holds the design
+limit on transitions (``slew-limit.rst``), the flow's extraction at the
+sign-off corners (``flow-correlation.rst``), the hand-off views
+(``views.rst``) and the estimate of shift power (``shift-power.rst``). The
+commits after a4a7179 change documents, run records, ``runs/signoff.csv``,
+the CI part of the Makefile and, in dd3bd0d, the way the Makefile renews its
+stamp files (see "Second build" below).
+
+Three runs stand for the release: ``make signoff`` on a clean checkout of
+a4a7179, ``signoff run --release`` with the checkout of that build moved to
+3e57eab, and, on a second machine, ``make signoff`` on a clean checkout of
+5ce19c6 followed by the own checks at dd3bd0d on the same build. No single
+clean ``make signoff`` of dd3bd0d itself was run to its end (see "Open").
+
+Run at a4a7179
+--------------
+
+The run was started from a fresh clone of a4a7179 with an empty build
+folder::
 
     git clone <repository> clone && cd clone
     make signoff THREADS=8 SIGNOFF_JOBS=8
@@ -200,9 +215,66 @@ equal to those in ``runs/signoff.csv`` (19 of 19). At more than 10,000
 cells the release bars run the kit's DRC deck without the extra rules,
 which the ``make signoff`` run above had included (862 rules, 0 markers).
 
+Second build
+------------
+
+The machine of the runs above was replaced, and its build was lost. On the
+new machine a fresh clone of 5ce19c6 (documents only after 3e57eab), with an
+empty build folder and the locked limits beside it, ran the same
+``make signoff THREADS=8 SIGNOFF_JOBS=8``:
+
+* every stage to GDS and the views as before (placement 21 s, tree 151 s,
+  global route 45 s, detailed route 79 s, final 37 s, GDS 23 s); the views
+  had the sizes given in ``views.rst``;
+* the whole sign-off command::
+
+      PASS  lock         2 of 2 items passed, 0 s
+      ...
+      PASS  drc          3 of 3 items passed, 6176 s
+      PASS  goals        6 of 6 items passed, 0 s
+      SIGNOFF PASS tdec: 30 passed; not applicable: frozen, levels, faults, record
+
+  This time the lock check compared the locked limits. The figures that
+  ``--record`` wrote to ``runs/signoff.csv`` were byte-equal to the committed
+  ones, so every figure of the run at a4a7179 holds for this build.
+* The own checks then stopped at once, with exit status 2 after 1 h 56 min:
+  two lanes of ``make own-checks`` renewed the stamp
+  ``build/synth/synth.inputs`` at the same moment through one temporary
+  file, and the second rename found it gone. No check had run or failed.
+  Commit dd3bd0d gives each renewal a temporary file of its own; three makes
+  renewing the stamp at once, 30 times over, failed 27 times before the
+  change and never after it.
+
+With the clone moved to dd3bd0d, ``make own-checks THREADS=8`` on the same
+build resynthesized (the stamp had been deleted with the failed rule), found
+the netlist's digest unchanged and so redid no layout stage, and passed every
+own check in 6 min 52 s, each also failing on its bad input: the floorplan
+and scan targets and the fanout cap (most 29 sink pins; the broken layout
+failed all 13 checks), the views read back (largest difference 0.017 ns on
+inputs and 0.005 ns on outputs; the late arc failed by 0.213 ns), the
+four-state start, the scan flush of all 16 chains, the shift-power estimate
+(68.73 mW, drop 0.207% VDD and 0.190% VSS; one feed point a rail gave 13.8%
+and failed), and the equivalence proofs (21 s and 374 s; both failed with
+an inverted output).
+
+The fast-corner timing model was written in a session of its own, with the
+fast libraries alone: its clock-to-output of ``apb_pready`` at the smallest
+load is 0.468 ns, against 1.072 ns in the slow model, so the fast view does
+not carry slow delays.
+
 CI
 --
 
 A dry run of ``.ci/run`` on a clean clone of 9763071, with an empty HOME,
 passed in 22 min 36 s; before the checks ran side by side it took 43 min.
 The commits after 9763071 change only documents and run records.
+
+Open
+----
+
+* ``make signoff`` was not run to its end on a clean checkout of dd3bd0d
+  itself: that run was started and stopped, since it would have outlasted
+  the session. The release stands on the runs above, whose inputs differ
+  from dd3bd0d only in documents and in the Makefile's stamp renewal.
+* ``signoff run --release`` was last run on the build of a4a7179 with the
+  checkout at 3e57eab, not on the second build.

@@ -29,6 +29,9 @@ shift-power           a4a7179  shift       --      --     --      --        --  
                                power                                             0.21% (estimate)
 release-1.0           a4a7179  sign-off    +0.600  0.000  +0.077  0         0    die 6.195 mm2,
                                                                                  69.31% utilized
+release-1.0, second   5ce19c6  sign-off    +0.600  0.000  +0.077  0         0    same figures;
+build                                                                            own checks at
+                                                                                 dd3bd0d
 ====================  =======  ==========  ======  =====  ======  ========  ===  ==============
 
 The synthesis slack is the synthesis tool's own estimate of the layout. The

@@ -47,18 +47,27 @@ says otherwise.
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`, which `runs/release-1.0.rst`
-names. From a clean checkout of commit a4a7179, `make signoff` rebuilt every
-stage to GDS and the hand-off views, ran the whole sign-off command, which
-ended in **SIGNOFF PASS** at the level `tdec` with the outline goal in, and
-then the project's own checks, which passed. The commits after a4a7179
-change only documents, run records, `runs/signoff.csv` (the figures that run
-recorded) and the CI part of the Makefile. On that build, with the checkout
-moved to 3e57eab, `signoff run signoff/tdec.toml --release` passed
-(SIGNOFF PASS, 31 checks passed; frozen, levels and faults not applicable),
-and `signoff/pending` is empty. The lock check of the `make signoff` run had
-nothing to compare, because the fresh clone stood without the locked limits
-beside it; the release run compared them.
+Release 1.0 is commit dd3bd0d, tagged `v1.0` (`runs/release-1.0.rst`). Its
+design, constraints, flow and sign-off configuration are those of a4a7179;
+later commits change documents, run records, `runs/signoff.csv`, the CI part
+of the Makefile and the Makefile's stamp renewal.
+
+- From a clean checkout of a4a7179, `make signoff` rebuilt every stage to
+  GDS and the hand-off views, ran the whole sign-off command, which ended in
+  **SIGNOFF PASS** at the level `tdec` with the outline goal in, and then the
+  project's own checks, which passed. Its lock check had nothing to compare,
+  because the clone stood without the locked limits beside it.
+- On that build, with the checkout moved to 3e57eab,
+  `signoff run signoff/tdec.toml --release` passed (SIGNOFF PASS, 31 checks
+  passed, the lock compared; frozen, levels and faults not applicable), and
+  `signoff/pending` is empty.
+- On a second machine, `make signoff` on a clean checkout of 5ce19c6 ended
+  its sign-off run in **SIGNOFF PASS** (30 passed, the lock compared), with
+  figures byte-equal to `runs/signoff.csv`. Its own checks stopped before
+  any check ran, on two makes renewing one stamp file at once; dd3bd0d
+  mends that, and `make own-checks` on the same build at dd3bd0d passed.
+- Not done: `make signoff` to its end on a clean checkout of dd3bd0d itself,
+  and `--release` on the second build.
 
 Closed:
 
