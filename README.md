@@ -124,7 +124,8 @@ placed design, its layout and timing checks on the routed one, the
 equivalence proofs of the last netlist, the hand-off views and their
 read-back, and the project's own checks, each also on a bad input. A dry
 run of `.ci/run` on a clean clone of 9763071, with an empty HOME, took
-22 min 36 s (43 min before the checks ran side by side).
+22 min 36 s (43 min before the checks ran side by side); on the second
+machine, a dry run on a clean clone of dd3bd0d passed in 24 min 43 s.
 
 | command | result |
 | --- | --- |
