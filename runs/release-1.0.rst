@@ -10,11 +10,13 @@ commits after a4a7179 change documents, run records, ``runs/signoff.csv``,
 the CI part of the Makefile and, in dd3bd0d, the way the Makefile renews its
 stamp files (see "Second build" below).
 
-Three runs stand for the release: ``make signoff`` on a clean checkout of
-a4a7179, ``signoff run --release`` with the checkout of that build moved to
-3e57eab, and, on a second machine, ``make signoff`` on a clean checkout of
-5ce19c6 followed by the own checks at dd3bd0d on the same build. No single
-clean ``make signoff`` of dd3bd0d itself was run to its end (see "Open").
+The release stands on ``make signoff`` run to its end on a clean checkout of
+dd3bd0d itself, followed by ``signoff run --release`` on the same build
+("Run at dd3bd0d" below). Earlier runs, recorded first, gave the same
+figures: ``make signoff`` on a clean checkout of a4a7179, ``signoff run
+--release`` with the checkout of that build moved to 3e57eab, and, on a
+second machine, ``make signoff`` on a clean checkout of 5ce19c6 followed by
+the own checks at dd3bd0d on the same build.
 
 Run at a4a7179
 --------------
@@ -262,19 +264,77 @@ fast libraries alone: its clock-to-output of ``apb_pready`` at the smallest
 load is 0.468 ns, against 1.072 ns in the slow model, so the fast view does
 not carry slow delays.
 
+Run at dd3bd0d
+--------------
+
+On the second machine, a fresh clone checked out at dd3bd0d, with an empty
+build folder (a link to a cache folder) and the locked limits beside it,
+ran::
+
+    make signoff THREADS=8 SIGNOFF_JOBS=8
+
+It ended with exit status 0 after 1 h 58 min 6 s (527 min of user time):
+
+* every stage to GDS: placement 32 s, tree 196 s, global route 48 s,
+  detailed route 88 s, final 37 s, GDS 29 s; 0 router violations,
+  0 antenna violations, 0 slew violations, 183 repair buffers on extracted
+  wires, 69.31% utilized; the flow's slack at each stage equal to the table
+  above;
+* the views, with the sizes given in ``views.rst``; the LEF and both
+  Liberty files byte-equal to those in ``views/``;
+* the whole sign-off command, with ``--record``::
+
+      PASS  lock         2 of 2 items passed, 0 s
+      PASS  rebuilt      3 of 3 items passed, 2 s
+      ...
+      PASS  slack        42 of 42 items passed, 460 s
+      ...
+      PASS  power        4 of 4 items passed, 1097 s
+      PASS  lvs          11 of 11 items passed, 1401 s
+      PASS  equiv        6 of 6 items passed, 1997 s
+      PASS  mutants      2 of 2 items passed, 2371 s
+      PASS  drc          3 of 3 items passed, 6150 s
+      PASS  goals        6 of 6 items passed, 0 s
+      SIGNOFF PASS tdec: 30 passed; not applicable: frozen, levels, faults, record
+
+  The figures it wrote to ``runs/signoff.csv`` were byte-equal to the
+  committed ones, so every figure of the run at a4a7179 above holds for
+  dd3bd0d;
+* the own checks, all passing and each failing on its bad input: the
+  floorplan and scan targets and the fanout cap (most 29 sink pins; the
+  broken layout failed all 13 checks), the views read back (largest
+  difference 0.017 ns on inputs and 0.005 ns on outputs, against 0.050 and
+  0.020; the late arc failed by 0.213 ns), the four-state start, the scan
+  flush of all 16 chains, the shift-power estimate (68.73 mW, drop 0.207%
+  VDD and 0.190% VSS; one feed point a rail gave 13.76% and failed), and the
+  equivalence proofs (28 s and 386 s; both failed with an inverted output).
+
+On the same build, with the same checkout::
+
+    signoff run signoff/tdec.toml --release -j 8
+
+ended in ``SIGNOFF PASS tdec: 31 passed; not applicable: frozen, levels,
+faults`` after 2,212 s (37 min 9 s), with exit status 0. The lock check
+compared the locked limits (2 of 2 items), the rebuilt check found the
+committed LEF and Liberty equal to a rebuild (3 of 3), and the record check
+found the run's figures equal to those in ``runs/signoff.csv`` (19 of 19).
+At more than 10,000 cells the release bars run the kit's DRC deck without
+the extra rules, which the ``make signoff`` run had included (862 rules,
+0 markers). ``signoff/pending`` is empty.
+
 CI
 --
 
 A dry run of ``.ci/run`` on a clean clone of 9763071, with an empty HOME,
 passed in 22 min 36 s; before the checks ran side by side it took 43 min.
 The commits after 9763071 change only documents and run records.
+On the second machine, a dry run on a clean clone of dd3bd0d passed in
+24 min 43 s, and the CI run of 2518d2e (documents only after dd3bd0d) in
+27 min 53 s, within the requirements' aim of 30 minutes.
 
 Open
 ----
 
-* ``make signoff`` was not run to its end on a clean checkout of dd3bd0d
-  itself: that run was started and stopped, since it would have outlasted
-  the session. The release stands on the runs above, whose inputs differ
-  from dd3bd0d only in documents and in the Makefile's stamp renewal.
-* ``signoff run --release`` was last run on the build of a4a7179 with the
-  checkout at 3e57eab, not on the second build.
+Nothing of the release runs is left open: ``make signoff`` and
+``signoff run --release`` have both run to their end on dd3bd0d itself.
+What the design leaves open or only estimates is listed in the README.

@@ -32,6 +32,8 @@ release-1.0           a4a7179  sign-off    +0.600  0.000  +0.077  0         0   
 release-1.0, second   5ce19c6  sign-off    +0.600  0.000  +0.077  0         0    same figures;
 build                                                                            own checks at
                                                                                  dd3bd0d
+release-1.0, dd3bd0d  dd3bd0d  sign-off    +0.600  0.000  +0.077  0         0    same figures;
+                                                                                 --release passed
 ====================  =======  ==========  ======  =====  ======  ========  ===  ==============
 
 The synthesis slack is the synthesis tool's own estimate of the layout. The

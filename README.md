@@ -16,10 +16,9 @@ signal and supply wires left out.
 
 ## Targets and results
 
-Figures come from `make signoff` run once from a clean checkout of commit
-a4a7179, whose design, constraints, flow and sign-off configuration are
-those of release 1.0 (`runs/release-1.0.rst`), except where the last column
-says otherwise.
+Figures come from `make signoff` run once from a clean checkout of the
+release commit dd3bd0d (`runs/release-1.0.rst`), except where the last
+column says otherwise.
 
 | target | specification | measured | from |
 | --- | --- | --- | --- |
@@ -49,25 +48,25 @@ says otherwise.
 
 Release 1.0 is commit dd3bd0d, tagged `v1.0` (`runs/release-1.0.rst`). Its
 design, constraints, flow and sign-off configuration are those of a4a7179;
-later commits change documents, run records, `runs/signoff.csv`, the CI part
-of the Makefile and the Makefile's stamp renewal.
+later commits up to dd3bd0d change documents, run records,
+`runs/signoff.csv`, the CI part of the Makefile and the Makefile's stamp
+renewal.
 
-- From a clean checkout of a4a7179, `make signoff` rebuilt every stage to
-  GDS and the hand-off views, ran the whole sign-off command, which ended in
-  **SIGNOFF PASS** at the level `tdec` with the outline goal in, and then the
-  project's own checks, which passed. Its lock check had nothing to compare,
-  because the clone stood without the locked limits beside it.
-- On that build, with the checkout moved to 3e57eab,
-  `signoff run signoff/tdec.toml --release` passed (SIGNOFF PASS, 31 checks
-  passed, the lock compared; frozen, levels and faults not applicable), and
-  `signoff/pending` is empty.
-- On a second machine, `make signoff` on a clean checkout of 5ce19c6 ended
-  its sign-off run in **SIGNOFF PASS** (30 passed, the lock compared), with
-  figures byte-equal to `runs/signoff.csv`. Its own checks stopped before
-  any check ran, on two makes renewing one stamp file at once; dd3bd0d
-  mends that, and `make own-checks` on the same build at dd3bd0d passed.
-- Not done: `make signoff` to its end on a clean checkout of dd3bd0d itself,
-  and `--release` on the second build.
+- From a clean checkout of dd3bd0d, with an empty build folder and the
+  locked limits beside it, `make signoff THREADS=8 SIGNOFF_JOBS=8` rebuilt
+  every stage to GDS and the hand-off views, ran the whole sign-off command,
+  which ended in **SIGNOFF PASS** at the level `tdec` (30 passed, the lock
+  compared, the outline goal in), and then the project's own checks, which
+  passed; exit status 0 after 1 h 58 min. The figures it recorded were
+  byte-equal to `runs/signoff.csv`, and the LEF and Liberty it built to
+  those in `views/`.
+- On that build, `signoff run signoff/tdec.toml --release` passed (SIGNOFF
+  PASS, 31 passed, the lock and the recorded figures compared; frozen,
+  levels and faults not applicable) in 37 min.
+- `signoff/pending` is empty.
+- Earlier runs gave the same figures: `make signoff` on clean checkouts of
+  a4a7179 and, on a second machine, of 5ce19c6, and `--release` on the
+  build of a4a7179 with the checkout at 3e57eab.
 
 Closed:
 
@@ -125,7 +124,8 @@ equivalence proofs of the last netlist, the hand-off views and their
 read-back, and the project's own checks, each also on a bad input. A dry
 run of `.ci/run` on a clean clone of 9763071, with an empty HOME, took
 22 min 36 s (43 min before the checks ran side by side); on the second
-machine, a dry run on a clean clone of dd3bd0d passed in 24 min 43 s.
+machine, a dry run on a clean clone of dd3bd0d passed in 24 min 43 s, and
+the CI run of 2518d2e took 27 min 53 s.
 
 | command | result |
 | --- | --- |
