@@ -1,6 +1,16 @@
 include = ["signoff/tdec.limits.toml", "signoff/tdec.power.toml"]
 design = "design.json"
 
+# Every tool's time-out is multiplied by three (the large DRC decks': 180 to 540 minutes). The
+# kit's extra front-end rules run flat on one thread. At release 1.0 that deck took 5,331 s
+# (89 min) on a machine of 15 cores and 48 GB, beside the other five extra decks (608 to
+# 2,043 s). On another machine of the same kind it had not finished after 180 minutes, while
+# its other extra decks took 27 to 57 minutes, 1.7 to 2.7 times as long as here. At 2.7 times
+# this deck needs about 240 minutes; 540 leaves more than twice that, so that sign-off of the
+# released design does not depend on the speed of a shared machine. The per-deck times are in
+# the release record (release 1.0.1).
+patience = 3
+
 [files]
 synth = "build/synth/tdec.v"
 def = "build/flow/final.def"
