@@ -171,6 +171,7 @@ module tdec (
   tdec_apb_regs u_apb (
     .apb_pclk      (apb_pclk),
     .apb_rst_n     (apb_rst_n),
+    .scan_en       (scan_en),
     .apb_psel      (apb_psel),
     .apb_penable   (apb_penable),
     .apb_pwrite    (apb_pwrite),
@@ -273,6 +274,7 @@ module tdec (
   ) u_sched (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .cmd_valid      (cmd_valid),
     .cmd_code       (cmd_code),
     .cmd_k          (cmd_k),
@@ -364,56 +366,56 @@ module tdec (
   tdec_clock_gate u_gate_comb (
     .clk       (clk),
     .enable    (en_comb),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gclk      (clk_comb)
   );
 
   tdec_clock_gate u_gate_load (
     .clk       (clk),
     .enable    (en_load),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gclk      (clk_load)
   );
 
   tdec_clock_gate u_gate_xbar (
     .clk       (clk),
     .enable    (en_xbar),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gclk      (clk_xbar)
   );
 
   tdec_clock_gate u_gate_es (
     .clk       (clk),
     .enable    (en_es),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gclk      (clk_es)
   );
 
   tdec_clock_gate u_gate_engine0 (
     .clk       (clk),
     .enable    (en_eng[0]),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gclk      (clk_eng[0])
   );
 
   tdec_clock_gate u_gate_engine1 (
     .clk       (clk),
     .enable    (en_eng[1]),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gclk      (clk_eng[1])
   );
 
   tdec_clock_gate u_gate_engine2 (
     .clk       (clk),
     .enable    (en_eng[2]),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gclk      (clk_eng[2])
   );
 
   tdec_clock_gate u_gate_engine3 (
     .clk       (clk),
     .enable    (en_eng[3]),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gclk      (clk_eng[3])
   );
 
@@ -437,6 +439,7 @@ module tdec (
   tdec_combine_buffer u_cbuf (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .test_mode     (test_mode),
     .clear_start   (comb_clear_start),
     .clear_done    (comb_clear_done),
@@ -453,6 +456,7 @@ module tdec (
   tdec_combiner u_comb (
     .clk              (clk_comb),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .s_soft_tvalid    (s_soft_tvalid),
     .s_soft_tready    (s_soft_tready),
     .s_soft_tdata     (s_soft_tdata),
@@ -492,6 +496,7 @@ module tdec (
   tdec_loader u_load (
     .clk              (clk_load),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .blk_stop         (blk_stop),
     .cfg_k            (cfg_k),
     .cfg_b            (cfg_b),
@@ -690,6 +695,7 @@ module tdec (
   ) u_xbar (
     .clk            (clk_xbar),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .cfg_load       (cfg_load),
     .cfg_k          (cfg_k),
     .cfg_b          (cfg_b),
@@ -734,6 +740,7 @@ module tdec (
   ) u_engine0 (
     .clk         (clk_eng[0]),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .hi_start    (hi_start),
     .hi_abort    (hi_abort),
     .hi_end      (hi_end),
@@ -763,6 +770,7 @@ module tdec (
   ) u_engine1 (
     .clk         (clk_eng[1]),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .hi_start    (hi_start),
     .hi_abort    (hi_abort),
     .hi_end      (hi_end),
@@ -792,6 +800,7 @@ module tdec (
   ) u_engine2 (
     .clk         (clk_eng[2]),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .hi_start    (hi_start),
     .hi_abort    (hi_abort),
     .hi_end      (hi_end),
@@ -821,6 +830,7 @@ module tdec (
   ) u_engine3 (
     .clk         (clk_eng[3]),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .hi_start    (hi_start),
     .hi_abort    (hi_abort),
     .hi_end      (hi_end),
@@ -848,6 +858,7 @@ module tdec (
   tdec_early_stop u_es (
     .clk           (clk_es),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .cfg_k         (cfg_k),
     .cfg_b         (cfg_b),
     .hd_we         (hd_we),
@@ -908,6 +919,7 @@ module tdec (
   tdec_axi_slice u_slice_west (
     .clk       (clk),
     .rst_n     (axi_rst_n),
+    .scan_en   (scan_en),
     .s_awid (s_axi_awid),
     .s_awaddr (s_axi_awaddr),
     .s_awlen (s_axi_awlen),
@@ -987,6 +999,7 @@ module tdec (
   tdec_axi_slice u_slice_east (
     .clk       (clk),
     .rst_n     (axi_rst_n),
+    .scan_en   (scan_en),
     .s_awid (mid_awid),
     .s_awaddr (mid_awaddr),
     .s_awlen (mid_awlen),

@@ -1,6 +1,7 @@
 module tdec_apb_regs (
   input  logic        apb_pclk,
   input  logic        apb_rst_n,
+  input  logic        scan_en,
   input  logic        apb_psel,
   input  logic        apb_penable,
   input  logic        apb_pwrite,

@@ -1,6 +1,7 @@
 module tdec_axi_slice (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic [3:0]  s_awid,
   input  logic [31:0] s_awaddr,

@@ -1,6 +1,7 @@
 module tdec_combine_buffer (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         test_mode,
 
   input  logic         clear_start,

@@ -1,6 +1,7 @@
 module tdec_combiner (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         s_soft_tvalid,
   output logic         s_soft_tready,

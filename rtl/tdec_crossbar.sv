@@ -3,6 +3,7 @@ module tdec_crossbar #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   input  logic                 cfg_load,
   input  logic [11:0]          cfg_k,

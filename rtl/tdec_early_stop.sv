@@ -1,6 +1,7 @@
 module tdec_early_stop (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic [11:0]  cfg_k,
   input  logic [8:0]   cfg_b,

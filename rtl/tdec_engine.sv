@@ -4,6 +4,7 @@ module tdec_engine #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        hi_start,
   input  logic        hi_abort,

@@ -1,6 +1,7 @@
 module tdec_loader (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
 
   input  logic          blk_stop,
   input  logic [11:0]   cfg_k,

@@ -3,6 +3,7 @@ module tdec_scheduler #(
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
 
   input  logic                cmd_valid,
   input  logic [1:0]          cmd_code,

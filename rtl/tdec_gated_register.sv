@@ -1,0 +1,65 @@
+module tdec_gated_register #(
+  parameter int               WIDTH = 8,
+  parameter bit               RESET = 1'b1,
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic             load,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  // a gate costs as much as two multiplexed bits, so narrow registers keep
+  // the multiplexer; wider ones are split evenly into parts of at most eight
+  // flops, the fanout limit of a gate's output
+  localparam int PARTS = (WIDTH + 7) / 8;
+
+  if (WIDTH < 4) begin : hold
+    if (RESET) begin : reset
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          q <= RESET_VALUE;
+        end else if (load) begin
+          q <= d;
+        end
+      end
+    end else begin : plain
+      always_ff @(posedge clk) begin
+        if (load) begin
+          q <= d;
+        end
+      end
+    end
+  end else begin : gated
+    for (genvar p = 0; p < PARTS; p++) begin : part
+      localparam int LOW = p * WIDTH / PARTS;
+      localparam int HIGH = (p + 1) * WIDTH / PARTS - 1;
+
+      logic gclk;
+
+      tdec_clock_gate u_gate (
+        .clk     (clk),
+        .enable  (load),
+        .scan_en (scan_en),
+        .gclk    (gclk)
+      );
+
+      if (RESET) begin : reset
+        always_ff @(posedge gclk or negedge rst_n) begin
+          if (!rst_n) begin
+            q[HIGH:LOW] <= RESET_VALUE[HIGH:LOW];
+          end else begin
+            q[HIGH:LOW] <= d[HIGH:LOW];
+          end
+        end
+      end else begin : plain
+        always_ff @(posedge gclk) begin
+          q[HIGH:LOW] <= d[HIGH:LOW];
+        end
+      end
+    end
+  end
+
+endmodule
