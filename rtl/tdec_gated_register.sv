@@ -16,19 +16,28 @@ module tdec_gated_register #(
   // flops, the fanout limit of a gate's output
   localparam int PARTS = (WIDTH + 7) / 8;
 
+  // The flops hold q xor RESET_VALUE, so every one of them resets to 0 as the
+  // kit's flops do. A reset held low from time zero has no falling edge in a
+  // two-state simulation, and a gated flop would otherwise keep its start value.
+  logic [WIDTH-1:0] stored;
+  logic [WIDTH-1:0] next;
+
+  assign q = stored ^ RESET_VALUE;
+  assign next = d ^ RESET_VALUE;
+
   if (WIDTH < 4) begin : hold
     if (RESET) begin : reset
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-          q <= RESET_VALUE;
+          stored <= '0;
         end else if (load) begin
-          q <= d;
+          stored <= next;
         end
       end
     end else begin : plain
       always_ff @(posedge clk) begin
         if (load) begin
-          q <= d;
+          stored <= next;
         end
       end
     end
@@ -37,7 +46,8 @@ module tdec_gated_register #(
       localparam int LOW = p * WIDTH / PARTS;
       localparam int HIGH = (p + 1) * WIDTH / PARTS - 1;
 
-      logic gclk;
+      logic              gclk;
+      logic [HIGH:LOW]   bits;
 
       tdec_clock_gate u_gate (
         .clk     (clk),
@@ -49,16 +59,18 @@ module tdec_gated_register #(
       if (RESET) begin : reset
         always_ff @(posedge gclk or negedge rst_n) begin
           if (!rst_n) begin
-            q[HIGH:LOW] <= RESET_VALUE[HIGH:LOW];
+            bits <= '0;
           end else begin
-            q[HIGH:LOW] <= d[HIGH:LOW];
+            bits <= next[HIGH:LOW];
           end
         end
       end else begin : plain
         always_ff @(posedge gclk) begin
-          q[HIGH:LOW] <= d[HIGH:LOW];
+          bits <= next[HIGH:LOW];
         end
       end
+
+      assign stored[HIGH:LOW] = bits;
     end
   end
 
