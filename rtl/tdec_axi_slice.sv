@@ -143,30 +143,50 @@ module tdec_axi_slice (
     logic            accept;
     logic            advance;
     logic            skid_full_next;
+    logic            out_load;
+    logic            skid_load;
 
     assign in_data = in_payload[LSB +: BITS];
     assign accept = in_valid[c] & ready;
     assign advance = !out_full | out_ready[c];
     assign skid_full_next = !advance & (skid_full | accept);
+    assign out_load = advance & (skid_full | accept);
+    assign skid_load = !advance & accept;
+
+    tdec_gated_register #(
+      .WIDTH       (BITS),
+      .RESET       (1'b1),
+      .RESET_VALUE ('0)
+    ) reg_out_data (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
+      .load    (out_load),
+      .d       (skid_full ? skid_data : in_data),
+      .q       (out_data)
+    );
+
+    tdec_gated_register #(
+      .WIDTH       (BITS),
+      .RESET       (1'b1),
+      .RESET_VALUE ('0)
+    ) reg_skid_data (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
+      .load    (skid_load),
+      .d       (in_data),
+      .q       (skid_data)
+    );
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        out_data <= '0;
         out_full <= 1'b0;
-        skid_data <= '0;
         skid_full <= 1'b0;
         ready <= 1'b0;
       end else begin
         if (advance) begin
-          if (skid_full) begin
-            out_data <= skid_data;
-          end else if (accept) begin
-            out_data <= in_data;
-          end
           out_full <= skid_full | accept;
-        end
-        if (!advance && accept) begin
-          skid_data <= in_data;
         end
         skid_full <= skid_full_next;
         ready <= !skid_full_next;
