@@ -48,30 +48,93 @@ module tdec_early_stop (
   logic [3:0]  tail_bytes;
   logic [3:0]  chunks_value;
 
+  logic        size_load;
+  logic [3:0]  tail_bytes_value;
+
   assign chunks_value = 4'((cfg_b + 9'd31) >> 5);
+  assign size_load = crc_start && state == IDLE && !out_busy;
+
+  always_comb begin
+    case (cfg_k[4:3] + 2'd1)
+      2'd1:    tail_bytes_value = 4'h1;
+      2'd2:    tail_bytes_value = 4'h3;
+      2'd3:    tail_bytes_value = 4'h7;
+      default: tail_bytes_value = 4'hf;
+    endcase
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sized       <= 1'b0;
-      chunks      <= 4'd1;
-      last_length <= 6'd32;
-      pad         <= 5'd0;
-      beats       <= 7'd1;
-      tail_bytes  <= 4'hf;
-    end else if (crc_start && state == IDLE && !out_busy) begin
-      sized       <= 1'b1;
-      chunks      <= chunks_value;
-      last_length <= 6'(cfg_b - {chunks_value - 4'd1, 5'd0});
-      pad         <= 5'd0 - cfg_k[4:0];
-      beats       <= 7'((cfg_k + 12'd7) >> 5);
-      case (cfg_k[4:3] + 2'd1)
-        2'd1:    tail_bytes <= 4'h1;
-        2'd2:    tail_bytes <= 4'h3;
-        2'd3:    tail_bytes <= 4'h7;
-        default: tail_bytes <= 4'hf;
-      endcase
+      sized <= 1'b0;
+    end else if (size_load) begin
+      sized <= 1'b1;
     end
   end
+
+  tdec_gated_register #(
+    .WIDTH       (4),
+    .RESET       (1'b1),
+    .RESET_VALUE (4'd1)
+  ) reg_chunks (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (size_load),
+    .d       (chunks_value),
+    .q       (chunks)
+  );
+
+  tdec_gated_register #(
+    .WIDTH       (6),
+    .RESET       (1'b1),
+    .RESET_VALUE (6'd32)
+  ) reg_last_length (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (size_load),
+    .d       (6'(cfg_b - {chunks_value - 4'd1, 5'd0})),
+    .q       (last_length)
+  );
+
+  tdec_gated_register #(
+    .WIDTH       (5),
+    .RESET       (1'b1),
+    .RESET_VALUE (5'd0)
+  ) reg_pad (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (size_load),
+    .d       (5'd0 - cfg_k[4:0]),
+    .q       (pad)
+  );
+
+  tdec_gated_register #(
+    .WIDTH       (7),
+    .RESET       (1'b1),
+    .RESET_VALUE (7'd1)
+  ) reg_beats (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (size_load),
+    .d       (7'((cfg_k + 12'd7) >> 5)),
+    .q       (beats)
+  );
+
+  tdec_gated_register #(
+    .WIDTH       (4),
+    .RESET       (1'b1),
+    .RESET_VALUE (4'hf)
+  ) reg_tail_bytes (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (size_load),
+    .d       (tail_bytes_value),
+    .q       (tail_bytes)
+  );
 
   // chunk walk over the segments in natural order
   logic                         walk_start;
@@ -169,10 +232,12 @@ module tdec_early_stop (
   logic [31:0] push_data;
   logic [6:0]  beats_left;
   logic        room;
+  logic        stream_start;
 
   tdec_early_stop_packer u_packer (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .init       (packer_init),
     .init_fill  (packer_fill),
     .step       (walk_step),
@@ -185,6 +250,7 @@ module tdec_early_stop (
   tdec_early_stop_crc u_crc (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .clear     (state == PREPARE),
     .enable    (word_valid && (state == CHECK || state == FINISH)),
     .word      (word),
@@ -205,6 +271,7 @@ module tdec_early_stop (
   tdec_early_stop_output u_output (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .push         (push),
     .push_data    (push_data),
     .push_last    (push_last),
@@ -218,33 +285,56 @@ module tdec_early_stop (
   // a chunk step pushes at most one beat two cycles later
   assign room = ({1'b0, queue_count} + {3'b000, word_valid}) <= 4'd3;
 
-  assign walk_start  = (state == PREPARE) || (state == IDLE && out_start && sized);
+  assign stream_start = state == IDLE && !(crc_start && !out_busy) && out_start && sized;
+  assign walk_start   = (state == PREPARE) || (state == IDLE && out_start && sized);
   assign walk_step   = have_chunk && (state == CHECK || (state == STREAM && room && beats_left != 7'd0));
   assign packer_init = walk_start;
   assign packer_fill = (state == PREPARE) ? pad : 5'd0;
 
+  // stream beat count
+  tdec_gated_register #(
+    .WIDTH       (7),
+    .RESET       (1'b1),
+    .RESET_VALUE (7'd0)
+  ) reg_beats_left (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (push || stream_start),
+    .d       (stream_start ? beats : beats_left - 7'd1),
+    .q       (beats_left)
+  );
+
+  // check result
+  tdec_gated_register #(
+    .WIDTH       (24),
+    .RESET       (1'b1),
+    .RESET_VALUE (24'd0)
+  ) reg_crc_remainder (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (state == FINISH),
+    .d       (remainder),
+    .q       (crc_remainder)
+  );
+
   // sequence
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state         <= IDLE;
-      crc_done      <= 1'b0;
-      crc_pass      <= 1'b0;
-      crc_remainder <= '0;
-      out_busy      <= 1'b0;
-      beats_left    <= 7'd0;
+      state    <= IDLE;
+      crc_done <= 1'b0;
+      crc_pass <= 1'b0;
+      out_busy <= 1'b0;
     end else begin
       crc_done <= 1'b0;
-      if (push) begin
-        beats_left <= beats_left - 7'd1;
-      end
       case (state)
         IDLE: begin
           if (crc_start && !out_busy) begin
             state <= PREPARE;
           end else if (out_start && sized) begin
-            state      <= STREAM;
-            out_busy   <= 1'b1;
-            beats_left <= beats;
+            state    <= STREAM;
+            out_busy <= 1'b1;
           end
         end
         PREPARE: begin
@@ -256,10 +346,9 @@ module tdec_early_stop (
           end
         end
         FINISH: begin
-          state         <= IDLE;
-          crc_done      <= 1'b1;
-          crc_pass      <= remainder == 24'd0;
-          crc_remainder <= remainder;
+          state    <= IDLE;
+          crc_done <= 1'b1;
+          crc_pass <= remainder == 24'd0;
         end
         STREAM: begin
           if (push && push_last) begin

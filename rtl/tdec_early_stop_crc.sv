@@ -1,6 +1,7 @@
 module tdec_early_stop_crc (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        clear,
   input  logic        enable,
@@ -43,14 +44,17 @@ module tdec_early_stop_crc (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      remainder <= '0;
-    end else if (clear) begin
-      remainder <= '0;
-    end else if (enable) begin
-      remainder <= divided;
-    end
-  end
+  tdec_gated_register #(
+    .WIDTH       (24),
+    .RESET       (1'b1),
+    .RESET_VALUE (24'd0)
+  ) reg_remainder (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (clear || enable),
+    .d       (clear ? 24'd0 : divided),
+    .q       (remainder)
+  );
 
 endmodule

@@ -1,6 +1,7 @@
 module tdec_early_stop_output (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        push,
   input  logic [31:0] push_data,
@@ -22,18 +23,29 @@ module tdec_early_stop_output (
 
   assign pop = (count != 3'd0) && (!m_dec_tvalid || m_dec_tready);
 
+  for (genvar i = 0; i < 4; i++) begin : queue
+    tdec_gated_register #(
+      .WIDTH       (33),
+      .RESET       (1'b1),
+      .RESET_VALUE (33'd0)
+    ) reg_entry (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
+      .load    (push && write_pointer == 2'(i)),
+      .d       ({push_last, push_data}),
+      .q       (entry[i])
+    );
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 0; i < 4; i++) begin
-        entry[i] <= '0;
-      end
       write_pointer <= 2'd0;
       read_pointer  <= 2'd0;
       count         <= 3'd0;
     end else begin
       if (push) begin
-        entry[write_pointer] <= {push_last, push_data};
-        write_pointer        <= write_pointer + 2'd1;
+        write_pointer <= write_pointer + 2'd1;
       end
       if (pop) begin
         read_pointer <= read_pointer + 2'd1;

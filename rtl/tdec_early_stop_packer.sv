@@ -1,6 +1,7 @@
 module tdec_early_stop_packer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        init,
   input  logic [4:0]  init_fill,
@@ -18,32 +19,60 @@ module tdec_early_stop_packer (
   logic [4:0]  fill;
   logic [63:0] merged;
   logic [6:0]  total;
+  logic        wrap;
 
   assign merged = {32'd0, held} | ({32'd0, chunk} << fill);
   assign total  = {2'b00, fill} + {1'b0, length};
 
+  assign wrap = total[6:5] != 2'b00;
+
+  tdec_gated_register #(
+    .WIDTH       (32),
+    .RESET       (1'b1),
+    .RESET_VALUE (32'd0)
+  ) reg_held (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (init || step),
+    .d       (init ? 32'd0 : wrap ? merged[63:32] : merged[31:0]),
+    .q       (held)
+  );
+
+  tdec_gated_register #(
+    .WIDTH       (5),
+    .RESET       (1'b1),
+    .RESET_VALUE (5'd0)
+  ) reg_fill (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (init || step),
+    .d       (init ? init_fill : total[4:0]),
+    .q       (fill)
+  );
+
+  // The word is read only while word_valid is high, so it loads at every
+  // step and not only when it fills. This keeps the fill adder's carry out of
+  // the gate's enable.
+  tdec_gated_register #(
+    .WIDTH       (32),
+    .RESET       (1'b1),
+    .RESET_VALUE (32'd0)
+  ) reg_word (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (step && !init),
+    .d       (merged[31:0]),
+    .q       (word)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      held       <= '0;
-      fill       <= '0;
       word_valid <= 1'b0;
-      word       <= '0;
     end else begin
-      word_valid <= 1'b0;
-      if (init) begin
-        held <= '0;
-        fill <= init_fill;
-      end else if (step) begin
-        if (total[6:5] != 2'b00) begin
-          word       <= merged[31:0];
-          word_valid <= 1'b1;
-          held       <= merged[63:32];
-          fill       <= total[4:0];
-        end else begin
-          held <= merged[31:0];
-          fill <= total[4:0];
-        end
-      end
+      word_valid <= step && !init && wrap;
     end
   end
 
