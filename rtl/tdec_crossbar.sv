@@ -82,13 +82,18 @@ module tdec_crossbar #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      mode <= '0;
-    end else if (start_local[0]) begin
-      mode <= {ENGINES{code_local}};
-    end
-  end
+  tdec_gated_register #(
+    .WIDTH       (ENGINES),
+    .RESET       (1'b1),
+    .RESET_VALUE ('0)
+  ) reg_mode (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (start_local[0]),
+    .d       ({ENGINES{code_local}}),
+    .q       (mode)
+  );
 
   // interleaver constants
   logic [11:0] read_start;
@@ -105,6 +110,7 @@ module tdec_crossbar #(
   ) u_setup (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .cfg_load     (cfg_load),
     .cfg_b        (cfg_b),
     .cfg_f1       (cfg_f1),
@@ -172,6 +178,7 @@ module tdec_crossbar #(
     ) u_qpp (
       .clk          (clk),
       .rst_n        (rst_n),
+      .scan_en      (scan_en),
       .cfg_load     (cfg_load),
       .cfg_b        (cfg_b),
       .cfg_s        (cfg_s),
@@ -302,24 +309,66 @@ module tdec_crossbar #(
   // write count and half-iteration length
   assign finish = write_step_en[0] && (write_count == last_write);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      last_write <= 10'd0;
-    end else if (cfg_load) begin
-      last_write <= cfg_s - 10'd1;
-    end
-  end
+  tdec_gated_register #(
+    .WIDTH       (10),
+    .RESET       (1'b1),
+    .RESET_VALUE (10'd0)
+  ) reg_last_write (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (cfg_load),
+    .d       (cfg_s - 10'd1),
+    .q       (last_write)
+  );
+
+  tdec_gated_register #(
+    .WIDTH       (10),
+    .RESET       (1'b1),
+    .RESET_VALUE (10'd0)
+  ) reg_write_count (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (start_local[1] || write_step_en[0]),
+    .d       (start_local[1] ? 10'd0 : write_count + 10'd1),
+    .q       (write_count)
+  );
+
+  tdec_gated_register #(
+    .WIDTH       (10),
+    .RESET       (1'b1),
+    .RESET_VALUE (10'd0)
+  ) reg_cycle_count (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (start_local[1] || (live && (counting || rd_valid[0]) && cycle_count != 10'h3ff)),
+    .d       (start_local[1] ? 10'd0 : cycle_count + 10'd1),
+    .q       (cycle_count)
+  );
+
+  // the last write reaches port B in the cycle after this edge
+  tdec_gated_register #(
+    .WIDTH       (10),
+    .RESET       (1'b1),
+    .RESET_VALUE (10'd0)
+  ) reg_hi_cycles (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (finish),
+    .d       ((cycle_count > 10'h3fd) ? 10'h3ff : cycle_count + 10'd2),
+    .q       (hi_cycles)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      live        <= 1'b0;
-      write_count <= 10'd0;
-      counting    <= 1'b0;
-      cycle_count <= 10'd0;
-      hi_done     <= 1'b0;
-      hi_cycles   <= 10'd0;
+      live     <= 1'b0;
+      counting <= 1'b0;
+      hi_done  <= 1'b0;
     end else begin
-      hi_done <= 1'b0;
+      hi_done <= finish;
       if (hi_abort || abort_local) begin
         live <= 1'b0;
       end else if (start_local[0]) begin
@@ -329,25 +378,9 @@ module tdec_crossbar #(
       end
 
       if (start_local[1]) begin
-        write_count <= 10'd0;
-        counting    <= 1'b0;
-        cycle_count <= 10'd0;
-      end else begin
-        if (write_step_en[0]) begin
-          write_count <= write_count + 10'd1;
-        end
-        if (live && (counting || rd_valid[0])) begin
-          counting <= 1'b1;
-          if (cycle_count != 10'h3ff) begin
-            cycle_count <= cycle_count + 10'd1;
-          end
-        end
-      end
-
-      // the last write reaches port B in the cycle after this edge
-      if (finish) begin
-        hi_done   <= 1'b1;
-        hi_cycles <= (cycle_count > 10'h3fd) ? 10'h3ff : cycle_count + 10'd2;
+        counting <= 1'b0;
+      end else if (live && (counting || rd_valid[0])) begin
+        counting <= 1'b1;
       end
     end
   end

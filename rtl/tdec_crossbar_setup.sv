@@ -3,6 +3,7 @@ module tdec_crossbar_setup #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        cfg_load,
   input  logic [8:0]  cfg_b,
@@ -157,52 +158,34 @@ module tdec_crossbar_setup #(
   );
 
   // sequencer
+  logic        convert;
+  logic        walking;
+  logic        f1_fits;
+  logic        f2_fits;
+
+  assign convert = state == CONVERT;
+  assign walking = state == WALK;
+  assign f1_fits = f1_rest >= divisor;
+  assign f2_fits = f2_rest >= divisor;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state    <= IDLE;
-      phase    <= 1'b0;
-      step     <= 6'd0;
-      ready    <= 1'b0;
-      depth    <= 9'd0;
-      f1_bank  <= 3'd0;
-      f2_bank  <= 3'd0;
-      f1_rest  <= 12'd0;
-      f2_rest  <= 12'd0;
-      divisor  <= 12'd0;
+      state <= IDLE;
+      phase <= 1'b0;
+      ready <= 1'b0;
     end else if (cfg_load) begin
-      state    <= CONVERT;
-      ready    <= 1'b0;
-      step     <= 6'd0;
-      depth    <= cfg_b;
-      divisor  <= {1'b0, cfg_b, 2'b00};
-      f1_rest  <= cfg_f1;
-      f2_rest  <= cfg_f2;
-      f1_bank  <= 3'd0;
-      f2_bank  <= 3'd0;
+      state <= CONVERT;
+      ready <= 1'b0;
     end else begin
       case (state)
-        // restoring division by depth, one bank bit a cycle from bit 2 down
         CONVERT: begin
-          f1_bank <= {f1_bank[1:0], f1_rest >= divisor};
-          f2_bank <= {f2_bank[1:0], f2_rest >= divisor};
-          if (f1_rest >= divisor) begin
-            f1_rest <= f1_rest - divisor;
-          end
-          if (f2_rest >= divisor) begin
-            f2_rest <= f2_rest - divisor;
-          end
-          divisor <= divisor >> 1;
-          step    <= step + 6'd1;
           if (step == 6'd2) begin
             phase <= 1'b0;
-            step  <= 6'd0;
             state <= WALK;
           end
         end
         WALK: begin
-          step <= step + 6'd1;
           if (step == 6'd32) begin
-            step  <= 6'd0;
             phase <= 1'b1;
             if (phase) begin
               state <= IDLE;
@@ -216,88 +199,315 @@ module tdec_crossbar_setup #(
     end
   end
 
+  tdec_gated_register #(
+    .WIDTH       (6),
+    .RESET       (1'b1),
+    .RESET_VALUE (6'd0)
+  ) reg_step (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (cfg_load || convert || walking),
+    .d       ((cfg_load || (convert && step == 6'd2) || (walking && step == 6'd32)) ? 6'd0 : step + 6'd1),
+    .q       (step)
+  );
+
+  tdec_gated_register #(
+    .WIDTH       (9),
+    .RESET       (1'b1),
+    .RESET_VALUE (9'd0)
+  ) reg_depth (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (cfg_load),
+    .d       (cfg_b),
+    .q       (depth)
+  );
+
+  // restoring division by depth, one bank bit a cycle from bit 2 down
+  tdec_gated_register #(
+    .WIDTH       (12),
+    .RESET       (1'b1),
+    .RESET_VALUE (12'd0)
+  ) reg_divisor (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (cfg_load || convert),
+    .d       (cfg_load ? {1'b0, cfg_b, 2'b00} : divisor >> 1),
+    .q       (divisor)
+  );
+
+  tdec_gated_register #(
+    .WIDTH       (6),
+    .RESET       (1'b1),
+    .RESET_VALUE (6'd0)
+  ) reg_bank (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (cfg_load || convert),
+    .d       (cfg_load ? 6'd0 : {f1_bank[1:0], f1_fits, f2_bank[1:0], f2_fits}),
+    .q       ({f1_bank, f2_bank})
+  );
+
+  // the remainders load only when the divisor fits, a comparison too deep
+  // for a gate enable, so they keep their multiplexers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      f1_rest <= 12'd0;
+      f2_rest <= 12'd0;
+    end else if (cfg_load) begin
+      f1_rest <= cfg_f1;
+      f2_rest <= cfg_f2;
+    end else if (convert) begin
+      if (f1_fits) begin
+        f1_rest <= f1_rest - divisor;
+      end
+      if (f2_fits) begin
+        f2_rest <= f2_rest - divisor;
+      end
+    end
+  end
+
   assign busy = (state != IDLE);
 
   // walk registers
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      walk_pi       <= 12'd0;
-      walk_gap      <= 12'd0;
-      walk_double   <= 12'd0;
-      walk_delta    <= 12'd0;
-      walk_pi14     <= 12'd0;
-      walk_double32 <= 12'd0;
-      walk_negated  <= 12'd0;
-    end else if (state == WALK) begin
-      walk_pi     <= (step == 6'd0) ? ZERO : pi_sum;
-      walk_gap    <= gap_sum;
-      walk_double <= double_sum;
-      if (step == 6'd0) begin
-        walk_delta <= double_sum;
-      end
-      if (step == 6'd5) begin
-        walk_double32 <= walk_double;
-      end
-      if (step == 6'd15) begin
-        walk_pi14 <= walk_pi;
-      end
-      if (step == 6'd6 || step == 6'd9 || step == 6'd16) begin
-        walk_negated <= negate(negate_y, depth);
-      end
-    end
-  end
+  tdec_gated_register #(
+    .WIDTH       (12),
+    .RESET       (1'b1),
+    .RESET_VALUE (12'd0)
+  ) reg_walk_pi (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (walking),
+    .d       ((step == 6'd0) ? ZERO : pi_sum),
+    .q       (walk_pi)
+  );
+
+  tdec_gated_register #(
+    .WIDTH       (12),
+    .RESET       (1'b1),
+    .RESET_VALUE (12'd0)
+  ) reg_walk_gap (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (walking),
+    .d       (gap_sum),
+    .q       (walk_gap)
+  );
+
+  tdec_gated_register #(
+    .WIDTH       (12),
+    .RESET       (1'b1),
+    .RESET_VALUE (12'd0)
+  ) reg_walk_double (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (walking),
+    .d       (double_sum),
+    .q       (walk_double)
+  );
+
+  tdec_gated_register #(
+    .WIDTH       (12),
+    .RESET       (1'b1),
+    .RESET_VALUE (12'd0)
+  ) reg_walk_delta (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (walking && step == 6'd0),
+    .d       (double_sum),
+    .q       (walk_delta)
+  );
+
+  tdec_gated_register #(
+    .WIDTH       (12),
+    .RESET       (1'b1),
+    .RESET_VALUE (12'd0)
+  ) reg_walk_double32 (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (walking && step == 6'd5),
+    .d       (walk_double),
+    .q       (walk_double32)
+  );
+
+  tdec_gated_register #(
+    .WIDTH       (12),
+    .RESET       (1'b1),
+    .RESET_VALUE (12'd0)
+  ) reg_walk_pi14 (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (walking && step == 6'd15),
+    .d       (walk_pi),
+    .q       (walk_pi14)
+  );
+
+  tdec_gated_register #(
+    .WIDTH       (12),
+    .RESET       (1'b1),
+    .RESET_VALUE (12'd0)
+  ) reg_walk_negated (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (walking && (step == 6'd6 || step == 6'd9 || step == 6'd16)),
+    .d       (negate(negate_y, depth)),
+    .q       (walk_negated)
+  );
 
   // captured constants
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      first_start         <= 12'd0;
-      first_step          <= 12'd0;
-      first_jump          <= 12'd0;
-      first_write         <= 12'd0;
-      second_start        <= 12'd0;
-      second_step         <= 12'd0;
-      second_jump         <= 12'd0;
-      second_write        <= 12'd0;
-      second_step_delta   <= 12'd0;
-      second_jump_delta   <= 12'd0;
-      second_window_delta <= 12'd0;
-    end else if (state == WALK) begin
-      if (!phase) begin
-        if (step == 6'd0) begin
-          first_write <= gap_sum;
-        end
-        if (step == 6'd16) begin
-          first_start <= walk_pi;
-        end
-        if (step == 6'd17) begin
-          first_step <= diff;
-        end
-        if (step == 6'd32) begin
-          first_jump <= walk_pi;
-        end
-      end else begin
-        if (step == 6'd0) begin
-          second_write      <= gap_sum;
-          second_step_delta <= double_sum;
-        end
-        if (step == 6'd7) begin
-          second_jump_delta <= diff;
-        end
-        if (step == 6'd10) begin
-          second_window_delta <= diff;
-        end
-        if (step == 6'd16) begin
-          second_start <= walk_pi;
-        end
-        if (step == 6'd17) begin
-          second_step <= diff;
-        end
-        if (step == 6'd32) begin
-          second_jump <= walk_pi;
-        end
-      end
-    end
-  end
+  tdec_gated_register #(
+    .WIDTH       (12),
+    .RESET       (1'b1),
+    .RESET_VALUE (12'd0)
+  ) reg_first_write (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (walking && !phase && step == 6'd0),
+    .d       (gap_sum),
+    .q       (first_write)
+  );
+
+  tdec_gated_register #(
+    .WIDTH       (12),
+    .RESET       (1'b1),
+    .RESET_VALUE (12'd0)
+  ) reg_first_start (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (walking && !phase && step == 6'd16),
+    .d       (walk_pi),
+    .q       (first_start)
+  );
+
+  tdec_gated_register #(
+    .WIDTH       (12),
+    .RESET       (1'b1),
+    .RESET_VALUE (12'd0)
+  ) reg_first_step (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (walking && !phase && step == 6'd17),
+    .d       (diff),
+    .q       (first_step)
+  );
+
+  tdec_gated_register #(
+    .WIDTH       (12),
+    .RESET       (1'b1),
+    .RESET_VALUE (12'd0)
+  ) reg_first_jump (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (walking && !phase && step == 6'd32),
+    .d       (walk_pi),
+    .q       (first_jump)
+  );
+
+  tdec_gated_register #(
+    .WIDTH       (12),
+    .RESET       (1'b1),
+    .RESET_VALUE (12'd0)
+  ) reg_second_write (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (walking && phase && step == 6'd0),
+    .d       (gap_sum),
+    .q       (second_write)
+  );
+
+  tdec_gated_register #(
+    .WIDTH       (12),
+    .RESET       (1'b1),
+    .RESET_VALUE (12'd0)
+  ) reg_second_step_delta (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (walking && phase && step == 6'd0),
+    .d       (double_sum),
+    .q       (second_step_delta)
+  );
+
+  tdec_gated_register #(
+    .WIDTH       (12),
+    .RESET       (1'b1),
+    .RESET_VALUE (12'd0)
+  ) reg_second_jump_delta (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (walking && phase && step == 6'd7),
+    .d       (diff),
+    .q       (second_jump_delta)
+  );
+
+  tdec_gated_register #(
+    .WIDTH       (12),
+    .RESET       (1'b1),
+    .RESET_VALUE (12'd0)
+  ) reg_second_window_delta (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (walking && phase && step == 6'd10),
+    .d       (diff),
+    .q       (second_window_delta)
+  );
+
+  tdec_gated_register #(
+    .WIDTH       (12),
+    .RESET       (1'b1),
+    .RESET_VALUE (12'd0)
+  ) reg_second_start (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (walking && phase && step == 6'd16),
+    .d       (walk_pi),
+    .q       (second_start)
+  );
+
+  tdec_gated_register #(
+    .WIDTH       (12),
+    .RESET       (1'b1),
+    .RESET_VALUE (12'd0)
+  ) reg_second_step (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (walking && phase && step == 6'd17),
+    .d       (diff),
+    .q       (second_step)
+  );
+
+  tdec_gated_register #(
+    .WIDTH       (12),
+    .RESET       (1'b1),
+    .RESET_VALUE (12'd0)
+  ) reg_second_jump (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (walking && phase && step == 6'd32),
+    .d       (walk_pi),
+    .q       (second_jump)
+  );
 
   // Constants of the code in use, loaded in the cycle after hi_start. They are
   // registered so that no select reaches the walks in the address generators,
@@ -306,16 +516,22 @@ module tdec_crossbar_setup #(
   assign second_all = {second_start, second_step, second_jump, second_write,
                        second_step_delta, second_jump_delta, second_window_delta};
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      current <= '0;
-    end else begin
-      for (int i = 0; i < WIDTH; i++) begin
-        if (select[i / GROUP]) begin
-          current[i] <= code2[i / GROUP] ? second_all[i] : first_all[i];
-        end
-      end
-    end
+  for (genvar g = 0; g < COPIES; g++) begin : group
+    localparam int LOW = g * GROUP;
+    localparam int BITS = (LOW + GROUP > WIDTH) ? WIDTH - LOW : GROUP;
+
+    tdec_gated_register #(
+      .WIDTH       (BITS),
+      .RESET       (1'b1),
+      .RESET_VALUE ('0)
+    ) reg_current (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
+      .load    (select[g]),
+      .d       (code2[g] ? second_all[LOW +: BITS] : first_all[LOW +: BITS]),
+      .q       (current[LOW +: BITS])
+    );
   end
 
   assign {read_start, read_step, read_jump, write_step, step_delta, jump_delta, window_delta} = current;

@@ -4,6 +4,7 @@ module tdec_qpp #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        cfg_load,
   input  logic [8:0]  cfg_b,
@@ -51,16 +52,49 @@ module tdec_qpp #(
   logic [5:0]  windows;
   logic [2:0]  second_rotation;
 
+  tdec_gated_register #(
+    .WIDTH       (9),
+    .RESET       (1'b1),
+    .RESET_VALUE (9'd0)
+  ) reg_depth (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (cfg_load),
+    .d       (cfg_b),
+    .q       (depth)
+  );
+
+  tdec_gated_register #(
+    .WIDTH       (10),
+    .RESET       (1'b1),
+    .RESET_VALUE (10'd0)
+  ) reg_steps (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (cfg_load),
+    .d       (cfg_s),
+    .q       (steps)
+  );
+
+  tdec_gated_register #(
+    .WIDTH       (6),
+    .RESET       (1'b1),
+    .RESET_VALUE (6'd0)
+  ) reg_windows (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (cfg_load),
+    .d       (cfg_w),
+    .q       (windows)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      depth           <= 9'd0;
-      steps           <= 10'd0;
-      windows         <= 6'd0;
       second_rotation <= 3'd0;
     end else if (cfg_load) begin
-      depth           <= cfg_b;
-      steps           <= cfg_s;
-      windows         <= cfg_w;
       second_rotation <= 3'(BANKS_PER_ENGINE * ((INDEX * cfg_f1) % ENGINES));
     end
   end
@@ -114,26 +148,34 @@ module tdec_qpp #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      active       <= 1'b0;
-      position     <= 4'd0;
-      step         <= 10'd0;
-      windows_left <= 6'd0;
-      jump         <= 4'd0;
+      active   <= 1'b0;
+      position <= 4'd0;
+      step     <= 10'd0;
+      jump     <= 4'd0;
     end else begin
       active <= active_next;
       step   <= step_next;
       jump   <= {4{!load[5] && !abort && active && position == 4'd14}};
       if (load[5]) begin
-        position     <= 4'd0;
-        windows_left <= windows - 6'd1;
+        position <= 4'd0;
       end else begin
         position <= position + 4'd1;
-        if (jump[3]) begin
-          windows_left <= windows_left - 6'd1;
-        end
       end
     end
   end
+
+  tdec_gated_register #(
+    .WIDTH       (6),
+    .RESET       (1'b1),
+    .RESET_VALUE (6'd0)
+  ) reg_windows_left (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (load[5] || jump[3]),
+    .d       ((load[5] ? windows : windows_left) - 6'd1),
+    .q       (windows_left)
+  );
 
   // read address walk: pi(t - 1) = pi(t) + read_gap, pi(16 w + 31) = pi(16 w) + read_window
   logic [11:0] read_address;
@@ -167,22 +209,29 @@ module tdec_qpp #(
 
   assign address_next = load[0] ? {read_start[11:9] + rotation, read_start[8:0]} : address_sum;
 
+  tdec_gated_register #(
+    .WIDTH       (12),
+    .RESET       (1'b1),
+    .RESET_VALUE (12'd0)
+  ) reg_read_window (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (load[2] || jump[2]),
+    .d       (load[2] ? read_jump : window_sum),
+    .q       (read_window)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_address <= 12'd0;
       read_gap     <= 12'd0;
-      read_window  <= 12'd0;
       rd_active    <= 1'b0;
       rd_valid     <= 1'b0;
       rd_bank      <= 8'd0;
     end else begin
       read_address <= address_next;
       read_gap     <= load[1] ? read_step : gap_sum;
-      if (load[2]) begin
-        read_window <= read_jump;
-      end else if (jump[2]) begin
-        read_window <= window_sum;
-      end
       rd_active <= active_next;
       rd_valid  <= valid_next;
       rd_bank   <= valid_next ? one_hot(address_next[11:9]) : 8'd0;
@@ -211,24 +260,38 @@ module tdec_qpp #(
     .sum   (write_gap_sum)
   );
 
+  tdec_gated_register #(
+    .WIDTH       (12),
+    .RESET       (1'b1),
+    .RESET_VALUE (12'd0)
+  ) reg_write_address (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (load[3] || wr_step),
+    .d       (load[3] ? {rotation, 9'd0} : write_address_sum),
+    .q       (write_address)
+  );
+
+  tdec_gated_register #(
+    .WIDTH       (12),
+    .RESET       (1'b1),
+    .RESET_VALUE (12'd0)
+  ) reg_write_gap (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (load[4] || wr_step),
+    .d       (load[4] ? write_step : write_gap_sum),
+    .q       (write_gap)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_address <= 12'd0;
-      write_gap     <= 12'd0;
-      wr_bank       <= 8'd0;
-      hd_bank       <= 8'd0;
-      wr_offset     <= 9'd0;
+      wr_bank   <= 8'd0;
+      hd_bank   <= 8'd0;
+      wr_offset <= 9'd0;
     end else begin
-      if (load[3]) begin
-        write_address <= {rotation, 9'd0};
-      end else if (wr_step) begin
-        write_address <= write_address_sum;
-      end
-      if (load[4]) begin
-        write_gap <= write_step;
-      end else if (wr_step) begin
-        write_gap <= write_gap_sum;
-      end
       wr_bank   <= wr_step ? one_hot(write_address[11:9]) : 8'd0;
       hd_bank   <= (wr_step && mode) ? one_hot(write_address[11:9]) : 8'd0;
       wr_offset <= write_address[8:0];
