@@ -379,68 +379,260 @@ module tdec_scheduler #(
   end
 
   // configuration captured at START and derived before blk_start
+  tdec_gated_register #(
+    .WIDTH       (12),
+    .RESET       (1'b1),
+    .RESET_VALUE (12'd0)
+  ) reg_cfg_k (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (accept_start),
+    .d       (cmd_k),
+    .q       (cfg_k)
+  );
+
+  tdec_gated_register #(
+    .WIDTH       (12),
+    .RESET       (1'b1),
+    .RESET_VALUE (12'd0)
+  ) reg_cfg_f1 (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (accept_start),
+    .d       (cmd_f1),
+    .q       (cfg_f1)
+  );
+
+  tdec_gated_register #(
+    .WIDTH       (12),
+    .RESET       (1'b1),
+    .RESET_VALUE (12'd0)
+  ) reg_cfg_f2 (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (accept_start),
+    .d       (cmd_f2),
+    .q       (cfg_f2)
+  );
+
+  tdec_gated_register #(
+    .WIDTH       (16),
+    .RESET       (1'b1),
+    .RESET_VALUE (16'd0)
+  ) reg_cfg_e (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (accept_start),
+    .d       (cmd_e),
+    .q       (cfg_e)
+  );
+
+  tdec_gated_register #(
+    .WIDTH       (4),
+    .RESET       (1'b1),
+    .RESET_VALUE (4'd1)
+  ) reg_limit (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (accept_start),
+    .d       ((cmd_iter > 4'd8) ? 4'd8 : cmd_iter),
+    .q       (limit)
+  );
+
+  tdec_gated_register #(
+    .WIDTH       (9),
+    .RESET       (1'b1),
+    .RESET_VALUE (9'd0)
+  ) reg_cfg_b (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (state == SETUP),
+    .d       (cfg_k[11:3]),
+    .q       (cfg_b)
+  );
+
+  tdec_gated_register #(
+    .WIDTH       (10),
+    .RESET       (1'b1),
+    .RESET_VALUE (10'd0)
+  ) reg_cfg_s (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (state == SETUP),
+    .d       (cfg_k[11:2]),
+    .q       (cfg_s)
+  );
+
+  tdec_gated_register #(
+    .WIDTH       (7),
+    .RESET       (1'b1),
+    .RESET_VALUE (7'd0)
+  ) reg_cfg_r (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (state == SETUP),
+    .d       (7'((cfg_k + 12'd35) >> 5)),
+    .q       (cfg_r)
+  );
+
+  tdec_gated_register #(
+    .WIDTH       (6),
+    .RESET       (1'b1),
+    .RESET_VALUE (6'd0)
+  ) reg_cfg_w (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (state == DERIVE),
+    .d       (6'((cfg_s + 10'd15) >> 4)),
+    .q       (cfg_w)
+  );
+
+  tdec_gated_register #(
+    .WIDTH       (8),
+    .RESET       (1'b1),
+    .RESET_VALUE (8'd0)
+  ) reg_cfg_k0 (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (state == DERIVE),
+    .d       ({cfg_r, 1'b0}),
+    .q       (cfg_k0)
+  );
+
+  tdec_gated_register #(
+    .WIDTH       (5),
+    .RESET       (1'b1),
+    .RESET_VALUE (5'd0)
+  ) reg_cfg_nd (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (state == DERIVE),
+    .d       (5'({cfg_r, 5'd0} - cfg_k - 12'd4)),
+    .q       (cfg_nd)
+  );
+
+  // The combiner and the loader leave these unread, so synthesis removes the
+  // flops. A gate here would stay in the netlist with no load.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cfg_k <= '0;
-      cfg_f1 <= '0;
-      cfg_f2 <= '0;
-      cfg_e <= '0;
-      limit <= 4'd1;
-      cfg_b <= '0;
-      cfg_s <= '0;
-      cfg_r <= '0;
-      cfg_w <= '0;
       cfg_kpi <= '0;
       cfg_ncb <= '0;
-      cfg_k0 <= '0;
-      cfg_nd <= '0;
-    end else begin
-      if (accept_start) begin
-        cfg_k <= cmd_k;
-        cfg_f1 <= cmd_f1;
-        cfg_f2 <= cmd_f2;
-        cfg_e <= cmd_e;
-        if (cmd_iter > 4'd8) begin
-          limit <= 4'd8;
-        end else begin
-          limit <= cmd_iter;
-        end
-      end
-      if (state == SETUP) begin
-        cfg_b <= cfg_k[11:3];
-        cfg_s <= cfg_k[11:2];
-        cfg_r <= 7'((cfg_k + 12'd35) >> 5);
-      end
-      if (state == DERIVE) begin
-        cfg_w <= 6'((cfg_s + 10'd15) >> 4);
-        cfg_kpi <= {cfg_r, 5'd0};
-        cfg_ncb <= {cfg_r, 6'd0} + {1'b0, cfg_r, 5'd0};
-        cfg_k0 <= {cfg_r, 1'b0};
-        cfg_nd <= 5'({cfg_r, 5'd0} - cfg_k - 12'd4);
-      end
+    end else if (state == DERIVE) begin
+      cfg_kpi <= {cfg_r, 5'd0};
+      cfg_ncb <= {cfg_r, 6'd0} + {1'b0, cfg_r, 5'd0};
     end
   end
 
   // decode bookkeeping
+  tdec_gated_register #(
+    .WIDTH       (24),
+    .RESET       (1'b1),
+    .RESET_VALUE (24'd0)
+  ) reg_ckpt_beats (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (ckpt_cmd),
+    .d       (cmd_ckpt),
+    .q       (ckpt_beats)
+  );
+
+  tdec_gated_register #(
+    .WIDTH       (24),
+    .RESET       (1'b1),
+    .RESET_VALUE (24'd0)
+  ) reg_st_crc (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (crc_result),
+    .d       (crc_remainder),
+    .q       (st_crc)
+  );
+
+  tdec_gated_register #(
+    .WIDTH       (24),
+    .RESET       (1'b1),
+    .RESET_VALUE (24'd0)
+  ) reg_st_snapshot (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (snapshot),
+    .d       (snapshot_beats),
+    .q       (st_snapshot)
+  );
+
+  tdec_gated_register #(
+    .WIDTH       (4),
+    .RESET       (1'b1),
+    .RESET_VALUE (4'd0)
+  ) reg_iterations (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (accept_start || full_copy || iteration_done),
+    .d       ((accept_start || full_copy) ? 4'd0 : iterations + 4'd1),
+    .q       (iterations)
+  );
+
+  tdec_gated_register #(
+    .WIDTH       (8),
+    .RESET       (1'b1),
+    .RESET_VALUE (8'd0)
+  ) reg_st_empties (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (accept_start || (empty_copy && st_empties != 8'hFF)),
+    .d       (accept_start ? 8'd0 : st_empties + 8'd1),
+    .q       (st_empties)
+  );
+
+  tdec_gated_register #(
+    .WIDTH       (8),
+    .RESET       (1'b1),
+    .RESET_VALUE (8'd0)
+  ) reg_st_abandoned (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (accept_start || (abandon && st_abandoned != 8'hFF)),
+    .d       (accept_start ? 8'd0 : st_abandoned + 8'd1),
+    .q       (st_abandoned)
+  );
+
+  // the running maximum loads only when it is exceeded, a 10-bit comparison
+  // too deep for a gate enable, so it keeps its multiplexers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      iterations <= '0;
+      st_half_iter <= '0;
+    end else if (accept_start) begin
+      st_half_iter <= '0;
+    end else if (hi_done && (hi_cycles > st_half_iter)) begin
+      st_half_iter <= hi_cycles;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       crc_pending <= 1'b0;
       crc_valid <= 1'b0;
-      ckpt_beats <= '0;
       st_late <= 1'b0;
       st_empty <= 1'b0;
       st_refused <= 1'b0;
-      st_snapshot <= '0;
-      st_abandoned <= '0;
-      st_empties <= '0;
-      st_crc <= '0;
-      st_half_iter <= '0;
     end else begin
-      if (ckpt_cmd) begin
-        ckpt_beats <= cmd_ckpt;
-      end
-
       if (crc_start_next) begin
         crc_pending <= 1'b1;
       end else if (crc_done) begin
@@ -452,42 +644,20 @@ module tdec_scheduler #(
       end else if (!decoding_next) begin
         crc_valid <= 1'b0;
       end
-      if (crc_result) begin
-        st_crc <= crc_remainder;
-      end
 
       if (snapshot) begin
-        st_snapshot <= snapshot_beats;
         st_late <= snapshot_late;
       end
 
       if (full_copy) begin
-        iterations <= '0;
         st_empty <= 1'b0;
-      end else if (iteration_done) begin
-        iterations <= iterations + 4'd1;
       end
       if (empty_copy) begin
         st_empty <= 1'b1;
-        if (st_empties != 8'hFF) begin
-          st_empties <= st_empties + 8'd1;
-        end
-      end
-      if (abandon && (st_abandoned != 8'hFF)) begin
-        st_abandoned <= st_abandoned + 8'd1;
-      end
-      if (hi_done && (hi_cycles > st_half_iter)) begin
-        st_half_iter <= hi_cycles;
       end
 
       if (start_cmd) begin
         st_refused <= !accept_start;
-      end
-      if (accept_start) begin
-        iterations <= '0;
-        st_abandoned <= '0;
-        st_empties <= '0;
-        st_half_iter <= '0;
       end
     end
   end
