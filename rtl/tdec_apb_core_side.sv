@@ -1,6 +1,7 @@
 module tdec_apb_core_side (
   input  logic        clk,
   input  logic        core_rst_n,
+  input  logic        scan_en,
 
   input  logic        bus_ready,
   output logic        core_ready,
@@ -69,6 +70,7 @@ module tdec_apb_core_side (
   logic       status_sent;
   logic       aborted;
   logic       take;
+  logic       capture;
   logic       status_load;
 
   // synchronizers from the APB clock
@@ -96,15 +98,24 @@ module tdec_apb_core_side (
   // The core waits 16 cycles after reset before it answers or sends. This
   // fills the synchronizers and outlasts the three APB cycles in which the
   // APB side can still copy a status word whose request the reset removed.
+  tdec_gated_register #(
+    .WIDTH       (4),
+    .RESET       (1'b1),
+    .RESET_VALUE (4'd0)
+  ) reg_settle (
+    .clk     (clk),
+    .rst_n   (core_rst_n),
+    .scan_en (scan_en),
+    .load    (!core_ready),
+    .d       (settle + 4'd1),
+    .q       (settle)
+  );
+
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      settle <= '0;
       core_ready <= 1'b0;
       fresh <= 1'b1;
     end else begin
-      if (!core_ready) begin
-        settle <= settle + 4'd1;
-      end
       core_ready <= core_ready | (&settle);
       if (core_ready) begin
         fresh <= 1'b0;
@@ -169,25 +180,93 @@ module tdec_apb_core_side (
   end
 
   // command capture, qualified by the synchronized request
+  assign capture = take & !fresh;
+
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       cmd_code <= '0;
-      cmd_k <= '0;
-      cmd_f1 <= '0;
-      cmd_f2 <= '0;
-      cmd_e <= '0;
-      cmd_iter <= '0;
-      cmd_ckpt <= '0;
-    end else if (take & !fresh) begin
+    end else if (capture) begin
       cmd_code <= cmd_hold_code;
-      cmd_k <= cmd_hold_k;
-      cmd_f1 <= cmd_hold_f1;
-      cmd_f2 <= cmd_hold_f2;
-      cmd_e <= cmd_hold_e;
-      cmd_iter <= cmd_hold_iter;
-      cmd_ckpt <= cmd_hold_ckpt;
     end
   end
+
+  tdec_gated_register #(
+    .WIDTH       (12),
+    .RESET       (1'b1),
+    .RESET_VALUE (12'd0)
+  ) reg_cmd_k (
+    .clk     (clk),
+    .rst_n   (core_rst_n),
+    .scan_en (scan_en),
+    .load    (capture),
+    .d       (cmd_hold_k),
+    .q       (cmd_k)
+  );
+
+  tdec_gated_register #(
+    .WIDTH       (12),
+    .RESET       (1'b1),
+    .RESET_VALUE (12'd0)
+  ) reg_cmd_f1 (
+    .clk     (clk),
+    .rst_n   (core_rst_n),
+    .scan_en (scan_en),
+    .load    (capture),
+    .d       (cmd_hold_f1),
+    .q       (cmd_f1)
+  );
+
+  tdec_gated_register #(
+    .WIDTH       (12),
+    .RESET       (1'b1),
+    .RESET_VALUE (12'd0)
+  ) reg_cmd_f2 (
+    .clk     (clk),
+    .rst_n   (core_rst_n),
+    .scan_en (scan_en),
+    .load    (capture),
+    .d       (cmd_hold_f2),
+    .q       (cmd_f2)
+  );
+
+  tdec_gated_register #(
+    .WIDTH       (16),
+    .RESET       (1'b1),
+    .RESET_VALUE (16'd0)
+  ) reg_cmd_e (
+    .clk     (clk),
+    .rst_n   (core_rst_n),
+    .scan_en (scan_en),
+    .load    (capture),
+    .d       (cmd_hold_e),
+    .q       (cmd_e)
+  );
+
+  tdec_gated_register #(
+    .WIDTH       (4),
+    .RESET       (1'b1),
+    .RESET_VALUE (4'd0)
+  ) reg_cmd_iter (
+    .clk     (clk),
+    .rst_n   (core_rst_n),
+    .scan_en (scan_en),
+    .load    (capture),
+    .d       (cmd_hold_iter),
+    .q       (cmd_iter)
+  );
+
+  tdec_gated_register #(
+    .WIDTH       (24),
+    .RESET       (1'b1),
+    .RESET_VALUE (24'd0)
+  ) reg_cmd_ckpt (
+    .clk     (clk),
+    .rst_n   (core_rst_n),
+    .scan_en (scan_en),
+    .load    (capture),
+    .d       (cmd_hold_ckpt),
+    .q       (cmd_ckpt)
+  );
 
   // status sender, which withdraws a word that an APB reset leaves waiting so
   // that the first copy after that reset is a new one
@@ -203,16 +282,88 @@ module tdec_apb_core_side (
 
   // Held status words have no reset, so that a core reset never changes them
   // under a request that the APB side may still be taking.
-  always_ff @(posedge clk) begin
-    if (status_load) begin
-      status_hold_flags <= {st_streaming, st_refused, aborted, st_empty, st_late, st_failed, st_passed, st_decoding, st_copying, st_active};
-      status_hold_beats <= st_beats;
-      status_hold_snapshot <= st_snapshot;
-      status_hold_discarded <= st_discarded;
-      status_hold_decode <= {st_empties, st_abandoned, st_iterations};
-      status_hold_crc <= st_crc;
-      status_hold_half_iter <= st_half_iter;
-    end
-  end
+  tdec_gated_register #(
+    .WIDTH       (10),
+    .RESET       (1'b0)
+  ) reg_status_hold_flags (
+    .clk     (clk),
+    .rst_n   (1'b1),
+    .scan_en (scan_en),
+    .load    (status_load),
+    .d       ({st_streaming, st_refused, aborted, st_empty, st_late, st_failed, st_passed, st_decoding, st_copying, st_active}),
+    .q       (status_hold_flags)
+  );
+
+  tdec_gated_register #(
+    .WIDTH       (24),
+    .RESET       (1'b0)
+  ) reg_status_hold_beats (
+    .clk     (clk),
+    .rst_n   (1'b1),
+    .scan_en (scan_en),
+    .load    (status_load),
+    .d       (st_beats),
+    .q       (status_hold_beats)
+  );
+
+  tdec_gated_register #(
+    .WIDTH       (24),
+    .RESET       (1'b0)
+  ) reg_status_hold_snapshot (
+    .clk     (clk),
+    .rst_n   (1'b1),
+    .scan_en (scan_en),
+    .load    (status_load),
+    .d       (st_snapshot),
+    .q       (status_hold_snapshot)
+  );
+
+  tdec_gated_register #(
+    .WIDTH       (24),
+    .RESET       (1'b0)
+  ) reg_status_hold_discarded (
+    .clk     (clk),
+    .rst_n   (1'b1),
+    .scan_en (scan_en),
+    .load    (status_load),
+    .d       (st_discarded),
+    .q       (status_hold_discarded)
+  );
+
+  tdec_gated_register #(
+    .WIDTH       (20),
+    .RESET       (1'b0)
+  ) reg_status_hold_decode (
+    .clk     (clk),
+    .rst_n   (1'b1),
+    .scan_en (scan_en),
+    .load    (status_load),
+    .d       ({st_empties, st_abandoned, st_iterations}),
+    .q       (status_hold_decode)
+  );
+
+  tdec_gated_register #(
+    .WIDTH       (24),
+    .RESET       (1'b0)
+  ) reg_status_hold_crc (
+    .clk     (clk),
+    .rst_n   (1'b1),
+    .scan_en (scan_en),
+    .load    (status_load),
+    .d       (st_crc),
+    .q       (status_hold_crc)
+  );
+
+  tdec_gated_register #(
+    .WIDTH       (10),
+    .RESET       (1'b0)
+  ) reg_status_hold_half_iter (
+    .clk     (clk),
+    .rst_n   (1'b1),
+    .scan_en (scan_en),
+    .load    (status_load),
+    .d       (st_half_iter),
+    .q       (status_hold_half_iter)
+  );
 
 endmodule

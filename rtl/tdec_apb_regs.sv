@@ -68,6 +68,7 @@ module tdec_apb_regs (
   tdec_apb_slave u_slave (
     .apb_pclk              (apb_pclk),
     .apb_rst_n             (apb_rst_n),
+    .scan_en               (scan_en),
     .apb_psel              (apb_psel),
     .apb_penable           (apb_penable),
     .apb_pwrite            (apb_pwrite),
@@ -101,6 +102,7 @@ module tdec_apb_regs (
   tdec_apb_core_side u_core_side (
     .clk                   (clk),
     .core_rst_n            (core_rst_n),
+    .scan_en               (scan_en),
     .bus_ready             (bus_ready),
     .core_ready            (core_ready),
     .cmd_req               (cmd_req),

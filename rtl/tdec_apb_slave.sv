@@ -1,6 +1,7 @@
 module tdec_apb_slave (
   input  logic        apb_pclk,
   input  logic        apb_rst_n,
+  input  logic        scan_en,
 
   input  logic        apb_psel,
   input  logic        apb_penable,
@@ -89,6 +90,7 @@ module tdec_apb_slave (
   logic        raise;
   logic [31:0] read_data;
   logic [11:0] status_word;
+  logic        copy_load;
 
   // synchronizers from the core clock
   tdec_sync u_sync_cmd_ack (
@@ -213,6 +215,11 @@ module tdec_apb_slave (
   end
 
   // configuration registers
+  //
+  // Those with a non-zero reset value keep their multiplexers. In the
+  // testbench's two-state simulation the reset that holds from time zero has
+  // no falling edge, so a flop behind a closed gate would read zero there
+  // instead of its reset value.
   always_ff @(posedge apb_pclk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
       block_size <= 12'd2560;
@@ -220,7 +227,6 @@ module tdec_apb_slave (
       f2 <= 12'd80;
       repetition <= 16'd3040;
       iterations <= 4'd8;
-      checkpoint <= '0;
     end else if (write_enable) begin
       case (word)
         REG_BLOCK_SIZE: begin
@@ -236,14 +242,25 @@ module tdec_apb_slave (
         REG_ITERATIONS: begin
           iterations <= apb_pwdata[3:0];
         end
-        REG_CHECKPOINT: begin
-          checkpoint <= apb_pwdata[23:0];
-        end
         default: begin
         end
       endcase
     end
   end
+
+  // checkpoint count
+  tdec_gated_register #(
+    .WIDTH       (24),
+    .RESET       (1'b1),
+    .RESET_VALUE (24'd0)
+  ) reg_checkpoint (
+    .clk     (apb_pclk),
+    .rst_n   (apb_rst_n),
+    .scan_en (scan_en),
+    .load    (write_enable && word == REG_CHECKPOINT),
+    .d       (apb_pwdata[23:0]),
+    .q       (checkpoint)
+  );
 
   // command request, lowered once the acknowledge is seen
   always_ff @(posedge apb_pclk or negedge apb_rst_n) begin
@@ -261,14 +278,80 @@ module tdec_apb_slave (
   always_ff @(posedge apb_pclk) begin
     if (raise) begin
       cmd_hold_code <= (word == REG_CHECKPOINT) ? CMD_CHECKPOINT : apb_pwdata[1:0];
-      cmd_hold_k <= block_size;
-      cmd_hold_f1 <= f1;
-      cmd_hold_f2 <= f2;
-      cmd_hold_e <= repetition;
-      cmd_hold_iter <= iterations;
-      cmd_hold_ckpt <= (word == REG_CHECKPOINT) ? apb_pwdata[23:0] : checkpoint;
     end
   end
+
+  tdec_gated_register #(
+    .WIDTH       (12),
+    .RESET       (1'b0)
+  ) reg_cmd_hold_k (
+    .clk     (apb_pclk),
+    .rst_n   (1'b1),
+    .scan_en (scan_en),
+    .load    (raise),
+    .d       (block_size),
+    .q       (cmd_hold_k)
+  );
+
+  tdec_gated_register #(
+    .WIDTH       (12),
+    .RESET       (1'b0)
+  ) reg_cmd_hold_f1 (
+    .clk     (apb_pclk),
+    .rst_n   (1'b1),
+    .scan_en (scan_en),
+    .load    (raise),
+    .d       (f1),
+    .q       (cmd_hold_f1)
+  );
+
+  tdec_gated_register #(
+    .WIDTH       (12),
+    .RESET       (1'b0)
+  ) reg_cmd_hold_f2 (
+    .clk     (apb_pclk),
+    .rst_n   (1'b1),
+    .scan_en (scan_en),
+    .load    (raise),
+    .d       (f2),
+    .q       (cmd_hold_f2)
+  );
+
+  tdec_gated_register #(
+    .WIDTH       (16),
+    .RESET       (1'b0)
+  ) reg_cmd_hold_e (
+    .clk     (apb_pclk),
+    .rst_n   (1'b1),
+    .scan_en (scan_en),
+    .load    (raise),
+    .d       (repetition),
+    .q       (cmd_hold_e)
+  );
+
+  tdec_gated_register #(
+    .WIDTH       (4),
+    .RESET       (1'b0)
+  ) reg_cmd_hold_iter (
+    .clk     (apb_pclk),
+    .rst_n   (1'b1),
+    .scan_en (scan_en),
+    .load    (raise),
+    .d       (iterations),
+    .q       (cmd_hold_iter)
+  );
+
+  tdec_gated_register #(
+    .WIDTH       (24),
+    .RESET       (1'b0)
+  ) reg_cmd_hold_ckpt (
+    .clk     (apb_pclk),
+    .rst_n   (1'b1),
+    .scan_en (scan_en),
+    .load    (raise),
+    .d       ((word == REG_CHECKPOINT) ? apb_pwdata[23:0] : checkpoint),
+    .q       (cmd_hold_ckpt)
+  );
 
   // status copies from the core, cleared while the core is in reset
   always_ff @(posedge apb_pclk or negedge apb_rst_n) begin
@@ -281,32 +364,97 @@ module tdec_apb_slave (
     end
   end
 
-  always_ff @(posedge apb_pclk or negedge apb_rst_n) begin
-    if (!apb_rst_n) begin
-      copy_flags <= '0;
-      copy_beats <= '0;
-      copy_snapshot <= '0;
-      copy_discarded <= '0;
-      copy_decode <= '0;
-      copy_crc <= '0;
-      copy_half_iter <= '0;
-    end else if (!core_ready_sync) begin
-      copy_flags <= '0;
-      copy_beats <= '0;
-      copy_snapshot <= '0;
-      copy_discarded <= '0;
-      copy_decode <= '0;
-      copy_crc <= '0;
-      copy_half_iter <= '0;
-    end else if (status_req_sync & !status_ack) begin
-      copy_flags <= status_hold_flags;
-      copy_beats <= status_hold_beats;
-      copy_snapshot <= status_hold_snapshot;
-      copy_discarded <= status_hold_discarded;
-      copy_decode <= status_hold_decode;
-      copy_crc <= status_hold_crc;
-      copy_half_iter <= status_hold_half_iter;
-    end
-  end
+  assign copy_load = !core_ready_sync || (status_req_sync && !status_ack);
+
+  tdec_gated_register #(
+    .WIDTH       (10),
+    .RESET       (1'b1),
+    .RESET_VALUE (10'd0)
+  ) reg_copy_flags (
+    .clk     (apb_pclk),
+    .rst_n   (apb_rst_n),
+    .scan_en (scan_en),
+    .load    (copy_load),
+    .d       (core_ready_sync ? status_hold_flags : 10'd0),
+    .q       (copy_flags)
+  );
+
+  tdec_gated_register #(
+    .WIDTH       (24),
+    .RESET       (1'b1),
+    .RESET_VALUE (24'd0)
+  ) reg_copy_beats (
+    .clk     (apb_pclk),
+    .rst_n   (apb_rst_n),
+    .scan_en (scan_en),
+    .load    (copy_load),
+    .d       (core_ready_sync ? status_hold_beats : 24'd0),
+    .q       (copy_beats)
+  );
+
+  tdec_gated_register #(
+    .WIDTH       (24),
+    .RESET       (1'b1),
+    .RESET_VALUE (24'd0)
+  ) reg_copy_snapshot (
+    .clk     (apb_pclk),
+    .rst_n   (apb_rst_n),
+    .scan_en (scan_en),
+    .load    (copy_load),
+    .d       (core_ready_sync ? status_hold_snapshot : 24'd0),
+    .q       (copy_snapshot)
+  );
+
+  tdec_gated_register #(
+    .WIDTH       (24),
+    .RESET       (1'b1),
+    .RESET_VALUE (24'd0)
+  ) reg_copy_discarded (
+    .clk     (apb_pclk),
+    .rst_n   (apb_rst_n),
+    .scan_en (scan_en),
+    .load    (copy_load),
+    .d       (core_ready_sync ? status_hold_discarded : 24'd0),
+    .q       (copy_discarded)
+  );
+
+  tdec_gated_register #(
+    .WIDTH       (20),
+    .RESET       (1'b1),
+    .RESET_VALUE (20'd0)
+  ) reg_copy_decode (
+    .clk     (apb_pclk),
+    .rst_n   (apb_rst_n),
+    .scan_en (scan_en),
+    .load    (copy_load),
+    .d       (core_ready_sync ? status_hold_decode : 20'd0),
+    .q       (copy_decode)
+  );
+
+  tdec_gated_register #(
+    .WIDTH       (24),
+    .RESET       (1'b1),
+    .RESET_VALUE (24'd0)
+  ) reg_copy_crc (
+    .clk     (apb_pclk),
+    .rst_n   (apb_rst_n),
+    .scan_en (scan_en),
+    .load    (copy_load),
+    .d       (core_ready_sync ? status_hold_crc : 24'd0),
+    .q       (copy_crc)
+  );
+
+  tdec_gated_register #(
+    .WIDTH       (10),
+    .RESET       (1'b1),
+    .RESET_VALUE (10'd0)
+  ) reg_copy_half_iter (
+    .clk     (apb_pclk),
+    .rst_n   (apb_rst_n),
+    .scan_en (scan_en),
+    .load    (copy_load),
+    .d       (core_ready_sync ? status_hold_half_iter : 10'd0),
+    .q       (copy_half_iter)
+  );
 
 endmodule
