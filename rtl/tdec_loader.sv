@@ -469,6 +469,219 @@ module tdec_loader (
   logic [3:0][7:0] tail_d2;
   logic            nonzero;
 
+  // a stop, or a snapshot while no copy runs, resets the copy state
+  logic flush;
+  assign flush = blk_stop | (snapshot & ~copying);
+
+  // read return pipeline
+  logic [1:0][2:0][1:0] arrive_slot_next;
+  logic [1:0][2:0]      arrive_sys_next;
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      arrive_slot_next[k] = {arrive_slot[k][1:0], read_slot};
+      arrive_sys_next[k]  = {arrive_sys[k][1:0], issue_sys[k]};
+    end
+  end
+
+  tdec_gated_register #(.WIDTH(12)) reg_arrive_slot (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (~flush),
+    .d       (arrive_slot_next),
+    .q       (arrive_slot)
+  );
+
+  tdec_gated_register #(.WIDTH(6)) reg_arrive_sys (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (~flush),
+    .d       (arrive_sys_next),
+    .q       (arrive_sys)
+  );
+
+  // queue words from the buffer: a systematic word fills both halves of its slot, a parity word
+  // the half of its macro
+  logic [GROUPS-1:0]      sys_load;
+  logic [GROUPS-1:0]      sys_odd;
+  logic [1:0]             parity_arrive;
+  logic [1:0][3:0][7:0]   parity1_word;
+  logic [1:0][3:0][7:0]   parity2_word;
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      logic [1:0] hit;
+      for (int k = 0; k < 2; k++) begin
+        hit[k] = arrive_valid[k][2] & arrive_sys[k][2] & (arrive_slot[k][2] == 2'(g));
+      end
+      sys_load[g] = ~flush & (|hit);
+      sys_odd[g]  = hit[1];
+    end
+    for (int k = 0; k < 2; k++) begin
+      parity_arrive[k] = ~flush & arrive_valid[k][2] & ~arrive_sys[k][2];
+      for (int t = 0; t < 4; t++) begin
+        parity1_word[k][t] = buffer_rdata[64*k + 16*t +: 8];
+        parity2_word[k][t] = buffer_rdata[64*k + 16*t + 8 +: 8];
+      end
+    end
+  end
+
+  for (genvar h = 0; h < HALVES; h++) begin : half
+    localparam int SLOT = h / 2;
+    localparam int MACRO = h % 2;
+
+    logic parity_load;
+    assign parity_load = parity_arrive[MACRO] & (arrive_slot[MACRO][2] == 2'(SLOT));
+
+    tdec_gated_register #(.WIDTH(32)) reg_pair_sys (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
+      .load    (sys_load[SLOT]),
+      .d       (sys_odd[SLOT] ? buffer_rdata[64 + 32*MACRO +: 32] : buffer_rdata[32*MACRO +: 32]),
+      .q       (pair_sys[h])
+    );
+
+    tdec_gated_register #(.WIDTH(32)) reg_pair_parity1 (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
+      .load    (parity_load),
+      .d       (parity1_word[MACRO]),
+      .q       (pair_parity1[h])
+    );
+
+    tdec_gated_register #(.WIDTH(32)) reg_parity2_value (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
+      .load    (parity_load),
+      .d       (parity2_word[MACRO]),
+      .q       (parity2_value[h])
+    );
+
+    // kind and destination of each lane, from the walker
+    for (genvar t = 0; t < 4; t++) begin : lane
+      logic        dest_load;
+      logic [13:0] pair_q;
+      logic [13:0] parity2_q;
+
+      assign dest_load = ~flush & emit_lanes[t] & (fill_half_slot == 3'(h));
+
+      tdec_gated_register #(.WIDTH(14)) reg_pair_dest (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .scan_en (scan_en),
+        .load    (dest_load),
+        .d       ({emit_pair_kind[t], emit_pair_dest[t]}),
+        .q       (pair_q)
+      );
+
+      tdec_gated_register #(.WIDTH(14)) reg_parity2_dest (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .scan_en (scan_en),
+        .load    (dest_load),
+        .d       ({emit_parity2_kind[t], emit_parity2_dest[t]}),
+        .q       (parity2_q)
+      );
+
+      assign {pair_kind[h][t], pair_dest[h][t]}       = pair_q;
+      assign {parity2_kind[h][t], parity2_dest[h][t]} = parity2_q;
+    end
+  end
+
+  // bank writes
+  for (genvar b = 0; b < 8; b++) begin : bank
+    logic write_load;
+    assign write_load = ~flush & bank_hit[b];
+
+    tdec_gated_register #(.WIDTH(16)) reg_ld_value (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
+      .load    (write_load),
+      .d       (lane_value[bank_pick[b]]),
+      .q       (ld_value[b])
+    );
+
+    tdec_gated_register #(.WIDTH(9)) reg_ld_addr (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
+      .load    (write_load),
+      .d       (lane_dest[bank_pick[b]][8:0]),
+      .q       (ld_addr[9*b +: 9])
+    );
+
+    tdec_gated_register #(.WIDTH(4)) reg_ld_mask (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
+      .load    (write_load),
+      .d       ((bank_pick[b] < 3'd4) ? 4'b1011 : 4'b0100),
+      .q       (ld_mask[4*b +: 4])
+    );
+  end
+
+  // tail values: a tail lane pops without a bank grant, and the highest lane wins
+  logic [3:0]      tail_load;
+  logic [3:0]      tail_load2;
+  logic [3:0][7:0] tail_next0;
+  logic [3:0][7:0] tail_next1;
+  logic [3:0][7:0] tail_next2;
+
+  always_comb begin
+    tail_load  = '0;
+    tail_load2 = '0;
+    tail_next0 = '0;
+    tail_next1 = '0;
+    tail_next2 = '0;
+    for (int l = 0; l < 8; l++) begin
+      if (lane_ready[l] && lane_kind[l] == KIND_TAIL) begin
+        if (l < 4) begin
+          tail_load[lane_dest[l][1:0]]  = 1'b1;
+          tail_next0[lane_dest[l][1:0]] = lane_value[l][7:0];
+          tail_next1[lane_dest[l][1:0]] = lane_value[l][15:8];
+        end else begin
+          tail_load2[lane_dest[l][1:0]] = 1'b1;
+          tail_next2[lane_dest[l][1:0]] = lane_value[l][7:0];
+        end
+      end
+    end
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : tail
+    tdec_gated_register #(.WIDTH(8)) reg_tail_d0 (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
+      .load    (~flush & tail_load[i]),
+      .d       (tail_next0[i]),
+      .q       (tail_d0[i])
+    );
+
+    tdec_gated_register #(.WIDTH(8)) reg_tail_d1 (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
+      .load    (~flush & tail_load[i]),
+      .d       (tail_next1[i]),
+      .q       (tail_d1[i])
+    );
+
+    tdec_gated_register #(.WIDTH(8)) reg_tail_d2 (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
+      .load    (~flush & tail_load2[i]),
+      .d       (tail_next2[i]),
+      .q       (tail_d2[i])
+    );
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       copying        <= 1'b0;
@@ -493,11 +706,6 @@ module tdec_loader (
       alloc_ptr      <= '0;
       fill_half_slot <= '0;
       ld_en          <= '0;
-      ld_addr        <= '0;
-      ld_mask        <= '0;
-      for (int b = 0; b < 8; b++) begin
-        ld_value[b] <= '0;
-      end
       for (int g = 0; g < GROUPS; g++) begin
         slot_alloc[g] <= 1'b0;
         slot_group[g] <= '0;
@@ -507,22 +715,9 @@ module tdec_loader (
         half_parity[h]  <= 1'b0;
         half_placed[h]  <= 1'b0;
         half_pending[h] <= '0;
-        for (int t = 0; t < 4; t++) begin
-          pair_sys[h][t]      <= '0;
-          pair_parity1[h][t]  <= '0;
-          pair_kind[h][t]     <= '0;
-          pair_dest[h][t]     <= '0;
-          parity2_value[h][t] <= '0;
-          parity2_kind[h][t]  <= '0;
-          parity2_dest[h][t]  <= '0;
-        end
       end
       for (int k = 0; k < 2; k++) begin
         arrive_valid[k] <= '0;
-        arrive_sys[k]   <= '0;
-        for (int i = 0; i < 3; i++) begin
-          arrive_slot[k][i] <= '0;
-        end
       end
       for (int l = 0; l < 8; l++) begin
         lane_ptr[l]      <= HALVES'(1);
@@ -531,12 +726,7 @@ module tdec_loader (
       for (int b = 0; b < 8; b++) begin
         bank_prio[b] <= '0;
       end
-      for (int i = 0; i < 4; i++) begin
-        tail_d0[i] <= '0;
-        tail_d1[i] <= '0;
-        tail_d2[i] <= '0;
-      end
-    end else if (blk_stop || (snapshot && !copying)) begin
+    end else if (flush) begin
       copying        <= snapshot & ~blk_stop;
       committed      <= 1'b0;
       started        <= 1'b0;
@@ -635,37 +825,16 @@ module tdec_loader (
       end
 
       for (int k = 0; k < 2; k++) begin
-        arrive_valid[k]   <= {arrive_valid[k][1:0], buffer_grant[k]};
-        arrive_sys[k]     <= {arrive_sys[k][1:0], issue_sys[k]};
-        arrive_slot[k][0] <= read_slot;
-        arrive_slot[k][1] <= arrive_slot[k][0];
-        arrive_slot[k][2] <= arrive_slot[k][1];
+        arrive_valid[k] <= {arrive_valid[k][1:0], buffer_grant[k]};
         if (arrive_valid[k][2]) begin
           if (arrive_sys[k][2]) begin
-            for (int t = 0; t < 4; t++) begin
-              pair_sys[{arrive_slot[k][2], 1'b0}][t] <= buffer_rdata[64*k + 8*t +: 8];
-              pair_sys[{arrive_slot[k][2], 1'b1}][t] <= buffer_rdata[64*k + 32 + 8*t +: 8];
-            end
             slot_sys[arrive_slot[k][2]] <= 1'b1;
           end else begin
-            for (int t = 0; t < 4; t++) begin
-              pair_parity1[{arrive_slot[k][2], 1'(k)}][t]  <= buffer_rdata[64*k + 16*t +: 8];
-              parity2_value[{arrive_slot[k][2], 1'(k)}][t] <= buffer_rdata[64*k + 16*t + 8 +: 8];
-            end
             half_parity[{arrive_slot[k][2], 1'(k)}] <= 1'b1;
           end
         end
       end
 
-      // destinations from the walker
-      for (int t = 0; t < 4; t++) begin
-        if (emit_lanes[t]) begin
-          pair_kind[fill_half_slot][t]    <= emit_pair_kind[t];
-          pair_dest[fill_half_slot][t]    <= emit_pair_dest[t];
-          parity2_kind[fill_half_slot][t] <= emit_parity2_kind[t];
-          parity2_dest[fill_half_slot][t] <= emit_parity2_dest[t];
-        end
-      end
       if (emit_done) begin
         half_placed[fill_half_slot] <= 1'b1;
         fill_half_slot              <= (fill_half_slot == 3'(HALVES - 1)) ? 3'd0 : fill_half_slot + 3'd1;
@@ -684,14 +853,6 @@ module tdec_loader (
           if (lane_kind[l] != 2'd0 && lane_value[l] != 16'd0) begin
             nonzero <= 1'b1;
           end
-          if (lane_kind[l] == KIND_TAIL) begin
-            if (l < 4) begin
-              tail_d0[lane_dest[l][1:0]] <= lane_value[l][7:0];
-              tail_d1[lane_dest[l][1:0]] <= lane_value[l][15:8];
-            end else begin
-              tail_d2[lane_dest[l][1:0]] <= lane_value[l][7:0];
-            end
-          end
         end
       end
       for (int g = 0; g < GROUPS; g++) begin
@@ -703,10 +864,7 @@ module tdec_loader (
       for (int b = 0; b < 8; b++) begin
         ld_en[b] <= bank_hit[b];
         if (bank_hit[b]) begin
-          bank_prio[b]      <= bank_pick[b] + 3'd1;
-          ld_addr[9*b +: 9] <= lane_dest[bank_pick[b]][8:0];
-          ld_value[b]       <= lane_value[bank_pick[b]];
-          ld_mask[4*b +: 4] <= (bank_pick[b] < 3'd4) ? 4'b1011 : 4'b0100;
+          bank_prio[b] <= bank_pick[b] + 3'd1;
         end
       end
 
