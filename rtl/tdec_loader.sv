@@ -71,6 +71,7 @@ module tdec_loader (
   tdec_loader_setup u_setup (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .start       (blk_start),
     .cfg_b       (cfg_b),
     .cfg_nd      (cfg_nd),
@@ -308,6 +309,7 @@ module tdec_loader (
   tdec_loader_columns u_columns (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .start        (column_start),
     .stop         (walk_stop),
     .start_step   (column_start_step),
@@ -338,6 +340,7 @@ module tdec_loader (
   tdec_loader_walker u_walker (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .stop              (walk_stop),
     .cfg_r             (cfg_r),
     .cfg_k             (cfg_k),
@@ -885,6 +888,7 @@ module tdec_loader (
   tdec_loader_tail u_tail (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .start      (tail_start),
     .stop       (blk_stop),
     .tail_d0    (tail_d0),

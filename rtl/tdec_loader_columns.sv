@@ -1,6 +1,7 @@
 module tdec_loader_columns (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   input  logic               start,
   input  logic               stop,
@@ -214,6 +215,16 @@ module tdec_loader_columns (
     .depth (depth), .a (s2_qadj), .b (s3_back), .y (s3_q_y)
   );
 
+  // first row of the start column, once the division ends
+  tdec_gated_register #(.WIDTH(7)) reg_row_first (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (~start & ~stop & seeding & (seed_bit == 3'd4)),
+    .d       (quotient_bit ? 7'(rest - rows_shifted) : rest[6:0]),
+    .q       (row_first)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running      <= 1'b0;
@@ -225,7 +236,6 @@ module tdec_loader_columns (
       delta        <= '0;
       rest         <= '0;
       row_valid    <= 1'b0;
-      row_first    <= '0;
       s0_valid     <= 1'b0;
       s1_valid     <= 1'b0;
       s2_valid     <= 1'b0;
@@ -288,7 +298,6 @@ module tdec_loader_columns (
         if (seed_bit == 3'd4) begin
           seeding   <= 1'b0;
           row_valid <= 1'b1;
-          row_first <= quotient_bit ? 7'(rest - rows_shifted) : rest[6:0];
         end
       end else if (issue) begin
         delta        <= seed_y;

@@ -1,6 +1,7 @@
 module tdec_loader_setup (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic             start,
   input  logic [8:0]       cfg_b,
@@ -258,178 +259,370 @@ module tdec_loader_setup (
   logic [15:0] convert_value;
   assign convert_value = {4'd0, convert_second ? cfg_f2 : cfg_f1};
 
+  // phase of the setup sequence
+  logic in_convert;
+  logic in_program;
+  logic in_down;
+  logic in_up;
+  logic convert_bit;
+  logic convert_last;
+  logic program_last;
+
+  assign in_convert   = ~start & (phase == CONVERT);
+  assign in_program   = ~start & (phase == PROGRAM);
+  assign in_down      = ~start & (phase == TABLE_DOWN);
+  assign in_up        = ~start & (phase == TABLE_UP);
+  assign convert_bit  = ~bit_half & convert_value[bit_index[3:0]];
+  assign convert_last = in_convert & ~convert_bit & (bit_index == 5'd0);
+  assign program_last = in_program & (pc == LAST_STEP);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase          <= IDLE;
       phase_copy     <= IDLE;
-      pc             <= '0;
-      bit_index      <= '0;
       bit_half       <= 1'b0;
       convert_second <= 1'b0;
-      depth          <= '0;
-      acc            <= '0;
-      f1_mixed       <= '0;
-      f2_mixed       <= '0;
-      q              <= '0;
-      q_copy         <= '0;
-      table_index    <= '0;
-      g              <= '0;
-      f2_double      <= '0;
-      block_delta    <= '0;
-      block_d2       <= '0;
-      block_2d2      <= '0;
-      block_3d2      <= '0;
-      block_6d2      <= '0;
-      block_4d2      <= '0;
-      block_8d2      <= '0;
-      block_12d2     <= '0;
-      block_16d2     <= '0;
-      block_32d2     <= '0;
-      block_48d2     <= '0;
-      block_64d2     <= '0;
-      block_96d2     <= '0;
-      block_256d2    <= '0;
-      block_x16      <= '0;
-      for (int i = 0; i < 5; i++) begin
-        block_g[i] <= '0;
-      end
-      for (int i = 1; i < 5; i++) begin
-        block_x_r[i] <= '0;
-      end
-      for (int i = 0; i < 6; i++) begin
-        block_step[i] <= '0;
-      end
-      for (int i = 0; i < 32; i++) begin
-        table_r[i] <= '0;
-      end
     end else if (start) begin
       phase          <= CONVERT;
       phase_copy     <= CONVERT;
-      depth          <= cfg_b;
-      acc            <= '0;
-      bit_index      <= 5'd11;
       bit_half       <= 1'b0;
       convert_second <= 1'b0;
     end else begin
       case (phase)
-        // plain value to {bank, offset}, most significant bit first
         CONVERT: begin
-          acc <= add_y;
-          if (!bit_half && convert_value[bit_index[3:0]]) begin
-            bit_half <= 1'b1;
-          end else begin
-            bit_half <= 1'b0;
-            if (bit_index == 5'd0) begin
-              acc       <= '0;
-              bit_index <= 5'd11;
-              if (!convert_second) begin
-                f1_mixed       <= add_y;
-                convert_second <= 1'b1;
-              end else begin
-                f2_mixed   <= add_y;
-                phase      <= PROGRAM;
-                phase_copy <= PROGRAM;
-                pc         <= '0;
-              end
+          bit_half <= convert_bit;
+          if (convert_last) begin
+            if (!convert_second) begin
+              convert_second <= 1'b1;
             end else begin
-              bit_index <= bit_index - 5'd1;
+              phase      <= PROGRAM;
+              phase_copy <= PROGRAM;
             end
           end
         end
 
         PROGRAM: begin
-          acc <= result;
-          pc  <= pc + 6'd1;
-          case (dst)
-            D_G:     block_g[0] <= result;
-            D_G2:    block_g[1] <= result;
-            D_G4:    block_g[2] <= result;
-            D_G8:    block_g[3] <= result;
-            D_G16: begin
-              block_g[4]    <= result;
-              block_step[0] <= result;
-            end
-            D_D2:    block_d2      <= result;
-            D_2D2:   block_2d2     <= result;
-            D_3D2:   block_3d2     <= result;
-            D_6D2:   block_6d2     <= result;
-            D_12D2:  block_12d2    <= result;
-            D_4D2:   block_4d2     <= result;
-            D_8D2:   block_8d2     <= result;
-            D_16D2:  block_16d2    <= result;
-            D_H8:    block_step[1] <= result;
-            D_H20:   block_step[2] <= result;
-            D_H26:   block_step[3] <= result;
-            D_H29:   block_step[4] <= result;
-            D_H31:   block_step[5] <= result;
-            D_DELTA: block_delta   <= result;
-            D_X1:    block_x_r[1]  <= result;
-            D_X2:    block_x_r[2]  <= result;
-            D_X3:    block_x_r[3]  <= result;
-            D_X4:    block_x_r[4]  <= result;
-            D_32D2:  block_32d2    <= result;
-            D_48D2:  block_48d2    <= result;
-            D_96D2:  block_96d2    <= result;
-            D_64D2:  block_64d2    <= result;
-            D_256D2: block_256d2   <= result;
-            D_X16:   block_x16     <= result;
-            D_STEP0: g             <= result;
-            D_STEP2: f2_double     <= result;
-            default: ;
-          endcase
           if (pc == LAST_STEP) begin
-            phase       <= (cfg_nd > 5'd1) ? TABLE_DOWN : TABLE_UP;
-            phase_copy  <= (cfg_nd > 5'd1) ? TABLE_DOWN : TABLE_UP;
-            pc          <= '0;
-            q           <= '0;
-            q_copy      <= '0;
-            table_index <= '0;
-            bit_index   <= cfg_nd - 5'd1;
-            bit_half    <= 1'b0;
+            phase      <= (cfg_nd > 5'd1) ? TABLE_DOWN : TABLE_UP;
+            phase_copy <= (cfg_nd > 5'd1) ? TABLE_DOWN : TABLE_UP;
+            bit_half   <= 1'b0;
           end
         end
 
-        // QPP(m + 1 - N_D) for m = 0 to 31, reached by walking down from QPP(0) and back up
         TABLE_DOWN: begin
           bit_half <= ~bit_half;
-          if (!bit_half) begin
-            g <= sub_y;
-          end else begin
-            q         <= sub_y;
-            q_copy    <= sub_y;
-            bit_index <= bit_index - 5'd1;
-            if (bit_index == 5'd1) begin
-              phase      <= TABLE_UP;
-              phase_copy <= TABLE_UP;
-            end
+          if (bit_half && bit_index == 5'd1) begin
+            phase      <= TABLE_UP;
+            phase_copy <= TABLE_UP;
           end
         end
 
         TABLE_UP: begin
-          if (!bit_half) begin
-            if (table_index[4]) begin
-              table_r[table_index] <= q_copy;
-            end else begin
-              table_r[table_index] <= q;
-            end
-            table_index <= table_index + 5'd1;
-            q           <= add_y;
-            q_copy      <= add_y;
-            bit_half    <= 1'b1;
-          end else begin
-            g        <= add_y;
-            bit_half <= 1'b0;
-            pc       <= pc + 6'd1;
-            if (pc == 6'd31) begin
-              phase      <= IDLE;
-              phase_copy <= IDLE;
-            end
+          bit_half <= ~bit_half;
+          if (bit_half && pc == 6'd31) begin
+            phase      <= IDLE;
+            phase_copy <= IDLE;
           end
         end
 
         default: ;
       endcase
     end
+  end
+
+  // sequence registers
+  tdec_gated_register #(.WIDTH(9)) reg_depth (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (start),
+    .d       (cfg_b),
+    .q       (depth)
+  );
+
+  tdec_gated_register #(.WIDTH(12)) reg_acc (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (start | in_convert | in_program),
+    .d       (in_program ? result : (start | convert_last) ? 12'd0 : add_y),
+    .q       (acc)
+  );
+
+  tdec_gated_register #(.WIDTH(5)) reg_bit_index (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (start | (in_convert & ~convert_bit) | program_last | (in_down & bit_half)),
+    .d       ((start | convert_last) ? 5'd11 : program_last ? cfg_nd - 5'd1 : bit_index - 5'd1),
+    .q       (bit_index)
+  );
+
+  tdec_gated_register #(.WIDTH(6)) reg_pc (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    ((convert_last & convert_second) | in_program | (in_up & bit_half)),
+    .d       (in_convert ? 6'd0 : pc + 6'd1),
+    .q       (pc)
+  );
+
+  tdec_gated_register #(.WIDTH(12)) reg_f1_mixed (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (convert_last & ~convert_second),
+    .d       (add_y),
+    .q       (f1_mixed)
+  );
+
+  tdec_gated_register #(.WIDTH(12)) reg_f2_mixed (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (convert_last & convert_second),
+    .d       (add_y),
+    .q       (f2_mixed)
+  );
+
+  // table walk registers
+  logic        q_load;
+  logic [11:0] q_next;
+  logic        g_load;
+  logic [11:0] g_next;
+
+  assign q_load = program_last | (in_down & bit_half) | (in_up & ~bit_half);
+  assign q_next = in_down ? sub_y : in_up ? add_y : 12'd0;
+  assign g_load = (in_program & (dst == D_STEP0)) | (in_down & ~bit_half) | (in_up & bit_half);
+  assign g_next = in_program ? result : in_down ? sub_y : add_y;
+
+  tdec_gated_register #(.WIDTH(12)) reg_q (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (q_load),
+    .d       (q_next),
+    .q       (q)
+  );
+
+  tdec_gated_register #(.WIDTH(12)) reg_q_copy (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (q_load),
+    .d       (q_next),
+    .q       (q_copy)
+  );
+
+  tdec_gated_register #(.WIDTH(12)) reg_g (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (g_load),
+    .d       (g_next),
+    .q       (g)
+  );
+
+  tdec_gated_register #(.WIDTH(5)) reg_table_index (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (program_last | (in_up & ~bit_half)),
+    .d       (in_up ? table_index + 5'd1 : 5'd0),
+    .q       (table_index)
+  );
+
+  for (genvar i = 0; i < 32; i++) begin : entry
+    tdec_gated_register #(.WIDTH(12)) reg_table_r (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
+      .load    (in_up & ~bit_half & (table_index == 5'(i))),
+      .d       ((i >= 16) ? q_copy : q),
+      .q       (table_r[i])
+    );
+  end
+
+  // program results, each written by one step
+  localparam dest_t G_DEST    [5] = '{D_G, D_G2, D_G4, D_G8, D_G16};
+  localparam dest_t STEP_DEST [6] = '{D_G16, D_H8, D_H20, D_H26, D_H29, D_H31};
+  localparam dest_t X_DEST    [5] = '{D_NONE, D_X1, D_X2, D_X3, D_X4};
+
+  tdec_gated_register #(.WIDTH(12)) reg_block_delta (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (in_program & (dst == D_DELTA)),
+    .d       (result),
+    .q       (block_delta)
+  );
+
+  tdec_gated_register #(.WIDTH(12)) reg_block_d2 (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (in_program & (dst == D_D2)),
+    .d       (result),
+    .q       (block_d2)
+  );
+
+  tdec_gated_register #(.WIDTH(12)) reg_block_2d2 (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (in_program & (dst == D_2D2)),
+    .d       (result),
+    .q       (block_2d2)
+  );
+
+  tdec_gated_register #(.WIDTH(12)) reg_block_3d2 (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (in_program & (dst == D_3D2)),
+    .d       (result),
+    .q       (block_3d2)
+  );
+
+  tdec_gated_register #(.WIDTH(12)) reg_block_6d2 (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (in_program & (dst == D_6D2)),
+    .d       (result),
+    .q       (block_6d2)
+  );
+
+  tdec_gated_register #(.WIDTH(12)) reg_block_4d2 (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (in_program & (dst == D_4D2)),
+    .d       (result),
+    .q       (block_4d2)
+  );
+
+  tdec_gated_register #(.WIDTH(12)) reg_block_8d2 (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (in_program & (dst == D_8D2)),
+    .d       (result),
+    .q       (block_8d2)
+  );
+
+  tdec_gated_register #(.WIDTH(12)) reg_block_12d2 (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (in_program & (dst == D_12D2)),
+    .d       (result),
+    .q       (block_12d2)
+  );
+
+  tdec_gated_register #(.WIDTH(12)) reg_block_16d2 (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (in_program & (dst == D_16D2)),
+    .d       (result),
+    .q       (block_16d2)
+  );
+
+  tdec_gated_register #(.WIDTH(12)) reg_block_32d2 (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (in_program & (dst == D_32D2)),
+    .d       (result),
+    .q       (block_32d2)
+  );
+
+  tdec_gated_register #(.WIDTH(12)) reg_block_48d2 (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (in_program & (dst == D_48D2)),
+    .d       (result),
+    .q       (block_48d2)
+  );
+
+  tdec_gated_register #(.WIDTH(12)) reg_block_64d2 (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (in_program & (dst == D_64D2)),
+    .d       (result),
+    .q       (block_64d2)
+  );
+
+  tdec_gated_register #(.WIDTH(12)) reg_block_96d2 (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (in_program & (dst == D_96D2)),
+    .d       (result),
+    .q       (block_96d2)
+  );
+
+  tdec_gated_register #(.WIDTH(12)) reg_block_256d2 (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (in_program & (dst == D_256D2)),
+    .d       (result),
+    .q       (block_256d2)
+  );
+
+  tdec_gated_register #(.WIDTH(12)) reg_block_x16 (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (in_program & (dst == D_X16)),
+    .d       (result),
+    .q       (block_x16)
+  );
+
+  tdec_gated_register #(.WIDTH(12)) reg_f2_double (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (in_program & (dst == D_STEP2)),
+    .d       (result),
+    .q       (f2_double)
+  );
+
+  for (genvar i = 0; i < 5; i++) begin : power
+    tdec_gated_register #(.WIDTH(12)) reg_block_g (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
+      .load    (in_program & (dst == G_DEST[i])),
+      .d       (result),
+      .q       (block_g[i])
+    );
+  end
+
+  for (genvar i = 0; i < 6; i++) begin : column_step
+    tdec_gated_register #(.WIDTH(12)) reg_block_step (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
+      .load    (in_program & (dst == STEP_DEST[i])),
+      .d       (result),
+      .q       (block_step[i])
+    );
+  end
+
+  for (genvar i = 1; i < 5; i++) begin : row_offset
+    tdec_gated_register #(.WIDTH(12)) reg_block_x (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
+      .load    (in_program & (dst == X_DEST[i])),
+      .d       (result),
+      .q       (block_x_r[i])
+    );
   end
 
   always_comb begin

@@ -1,6 +1,7 @@
 module tdec_loader_tail (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
 
   input  logic            start,
   input  logic            stop,
@@ -78,44 +79,87 @@ module tdec_loader_tail (
     end
   end
 
+  logic running;
+  logic advance;
+  logic sequence_load;
+
+  assign running       = |step;
+  assign advance       = ~stop & ~start & running;
+  assign sequence_load = stop | start | running;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      step        <= '0;
-      done        <= 1'b0;
-      from_known  <= '0;
-      from_first  <= '0;
-      into_first  <= '0;
-      into_second <= '0;
-      beta_tail1  <= '0;
-      beta_tail2  <= '0;
-    end else begin
       done <= 1'b0;
-      if (stop) begin
-        step        <= '0;
-        into_first  <= '0;
-        into_second <= '0;
-      end else if (start) begin
-        step        <= 6'b000001;
-        from_known  <= '1;
-        into_first  <= '1;
-        into_second <= '0;
-      end else if (step != 6'd0) begin
-        for (int q = 0; q < 4; q++) begin
-          if (into_first[q]) begin
-            beta_tail1[24*q +: 24] <= beta_out[24*q +: 24];
-          end
-          if (into_second[q]) begin
-            beta_tail2[24*q +: 24] <= beta_out[24*q +: 24];
-          end
-        end
-        step        <= {step[4:0], 1'b0};
-        from_known  <= {4{step[2]}};
-        from_first  <= {4{step[0] | step[1]}};
-        into_first  <= {4{step[0] | step[1]}};
-        into_second <= {4{step[2] | step[3] | step[4]}};
-        done        <= step[5];
-      end
+    end else begin
+      done <= advance & step[5];
     end
+  end
+
+  // step sequence and metric selects
+  tdec_gated_register #(.WIDTH(6)) reg_step (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (sequence_load),
+    .d       (stop ? 6'd0 : start ? 6'b000001 : {step[4:0], 1'b0}),
+    .q       (step)
+  );
+
+  tdec_gated_register #(.WIDTH(4)) reg_from_known (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (~stop & (start | running)),
+    .d       (start ? 4'b1111 : {4{step[2]}}),
+    .q       (from_known)
+  );
+
+  tdec_gated_register #(.WIDTH(4)) reg_from_first (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (advance),
+    .d       ({4{step[0] | step[1]}}),
+    .q       (from_first)
+  );
+
+  tdec_gated_register #(.WIDTH(4)) reg_into_first (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (sequence_load),
+    .d       (stop ? 4'b0000 : start ? 4'b1111 : {4{step[0] | step[1]}}),
+    .q       (into_first)
+  );
+
+  tdec_gated_register #(.WIDTH(4)) reg_into_second (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (sequence_load),
+    .d       ((stop | start) ? 4'b0000 : {4{step[2] | step[3] | step[4]}}),
+    .q       (into_second)
+  );
+
+  // tail metrics by quarter
+  for (genvar q = 0; q < 4; q++) begin : quarter
+    tdec_gated_register #(.WIDTH(24)) reg_beta_tail1 (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
+      .load    (advance & into_first[q]),
+      .d       (beta_out[24*q +: 24]),
+      .q       (beta_tail1[24*q +: 24])
+    );
+
+    tdec_gated_register #(.WIDTH(24)) reg_beta_tail2 (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
+      .load    (advance & into_second[q]),
+      .d       (beta_out[24*q +: 24]),
+      .q       (beta_tail2[24*q +: 24])
+    );
   end
 
 endmodule

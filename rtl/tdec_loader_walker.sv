@@ -1,6 +1,7 @@
 module tdec_loader_walker (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   input  logic               stop,
   input  logic [6:0]         cfg_r,
@@ -271,16 +272,56 @@ module tdec_loader_walker (
     .depth (depth[2]), .a (span_a), .b (span_b), .y (span_y)
   );
 
+  // steps to move forward from the column's first row
+  logic [6:0] rows_ahead;
+  logic [4:0] steps;
+
+  assign rows_ahead = (first_known ? first_row : row_first) + {5'd0, column_tb};
+  assign steps      = rows_ahead[6:2];
+
+  tdec_gated_register #(.WIDTH(7)) reg_first_row (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (~stop & row_valid),
+    .d       (row_first),
+    .q       (first_row)
+  );
+
+  tdec_gated_register #(.WIDTH(5)) reg_forward (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (~stop & (load_now | (mode == FORWARD))),
+    .d       (load_now ? steps : forward - (wide ? 5'd4 : 5'd1)),
+    .q       (forward)
+  );
+
+  tdec_gated_register #(.WIDTH(12)) reg_span (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (~stop & ((mode == SPAN) | ((mode == FORWARD) & wide))),
+    .d       (span_y),
+    .q       (span)
+  );
+
+  tdec_gated_register #(.WIDTH(6)) reg_wide_copy (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (stop | ((mode == SPAN) & (span_step == 2'd2)) | ((mode == FORWARD) & wide & (forward < 5'd8))),
+    .d       ((~stop & (mode == SPAN)) ? 6'b111111 : 6'b000000),
+    .q       (wide_copy)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mode           <= IDLE;
       position_group <= '0;
       position_half  <= 1'b0;
-      first_row      <= '0;
       first_known    <= 1'b0;
-      forward        <= '0;
       span_step      <= '0;
-      span           <= '0;
       wide           <= 1'b0;
       column         <= '0;
       row_base       <= '0;
@@ -293,7 +334,6 @@ module tdec_loader_walker (
       for (int c = 0; c < 3; c++) begin
         class_next_copy[c] <= '0;
       end
-      wide_copy         <= '0;
       column_start      <= 1'b0;
       column_start_step <= '0;
       for (int t = 0; t < 4; t++) begin
@@ -303,11 +343,9 @@ module tdec_loader_walker (
       mode         <= IDLE;
       column_start <= 1'b0;
       wide         <= 1'b0;
-      wide_copy    <= '0;
     end else begin
       column_start <= 1'b0;
       if (row_valid) begin
-        first_row   <= row_first;
         first_known <= 1'b1;
       end
       case (mode)
@@ -333,10 +371,6 @@ module tdec_loader_walker (
 
         LOAD: begin
           if (load_now) begin
-            logic [6:0] rows_ahead;
-            logic [4:0] steps;
-            rows_ahead = (first_known ? first_row : row_first) + {5'd0, column_tb};
-            steps      = rows_ahead[6:2];
             column     <= column_j;
             row_base   <= -$signed({6'd0, column_tb});
             index_base <= column_index;
@@ -346,7 +380,6 @@ module tdec_loader_walker (
               m[t] <= column_m[t];
             end
             pend      <= 4'b1111;
-            forward   <= steps;
             span_step <= 2'd0;
             if (steps == 5'd0) begin
               mode <= RUN;
@@ -359,28 +392,22 @@ module tdec_loader_walker (
         end
 
         SPAN: begin
-          span      <= span_y;
           span_step <= span_step + 2'd1;
           if (span_step == 2'd2) begin
-            mode      <= FORWARD;
-            wide      <= 1'b1;
-            wide_copy <= '1;
+            mode <= FORWARD;
+            wide <= 1'b1;
           end
         end
 
         FORWARD: begin
           if (wide) begin
-            span    <= span_y;
-            forward <= forward - 5'd4;
             if (forward < 5'd8) begin
-              wide      <= 1'b0;
-              wide_copy <= '0;
+              wide <= 1'b0;
             end
             if (forward == 5'd4) begin
               mode <= RUN;
             end
           end else begin
-            forward <= forward - 5'd1;
             if (forward == 5'd1) begin
               mode <= RUN;
             end
