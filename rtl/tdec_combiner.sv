@@ -85,17 +85,12 @@ module tdec_combiner (
       fifo_rd    <= '0;
       fifo_wr    <= '0;
       fifo_count <= '0;
-      for (int i = 0; i < DEPTH; i++) begin
-        fifo_data[i] <= '0;
-      end
     end else if (blk_stop || blk_start) begin
       fifo_rd    <= '0;
       fifo_wr    <= '0;
       fifo_count <= '0;
     end else begin
       if (push) begin
-        fifo_data[fifo_wr] <= {s_soft_tdata[29:24], s_soft_tdata[21:16],
-                               s_soft_tdata[13:8], s_soft_tdata[5:0]};
         fifo_wr <= fifo_wr + 2'd1;
       end
       if (pop) begin
@@ -105,18 +100,30 @@ module tdec_combiner (
     end
   end
 
+  // six-bit values of one beat
+  logic [23:0] beat_values;
+  assign beat_values = {s_soft_tdata[29:24], s_soft_tdata[21:16], s_soft_tdata[13:8], s_soft_tdata[5:0]};
+
+  for (genvar i = 0; i < DEPTH; i++) begin : entry
+    tdec_gated_register #(.WIDTH(24)) reg_fifo_data (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
+      .load    (~blk_stop & ~blk_start & push & (fifo_wr == 2'(i))),
+      .d       (beat_values),
+      .q       (fifo_data[i])
+    );
+  end
+
   // block state and beat counts
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      clearing      <= 1'b0;
-      active        <= 1'b0;
-      beat_count    <= '0;
-      discard_count <= '0;
+      clearing <= 1'b0;
+      active   <= 1'b0;
     end else begin
       if (blk_start) begin
-        clearing   <= 1'b1;
-        active     <= 1'b0;
-        beat_count <= '0;
+        clearing <= 1'b1;
+        active   <= 1'b0;
       end else if (blk_stop) begin
         clearing <= 1'b0;
         active   <= 1'b0;
@@ -124,14 +131,27 @@ module tdec_combiner (
         clearing <= 1'b0;
         active   <= 1'b1;
       end
-      if (push) begin
-        beat_count <= beat_count + 24'd1;
-      end
-      if (accept && !active && discard_count != '1) begin
-        discard_count <= discard_count + 24'd1;
-      end
     end
   end
+
+  // a beat accepted in the cycle of START still counts
+  tdec_gated_register #(.WIDTH(24)) reg_beat_count (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (blk_start | push),
+    .d       (push ? beat_count + 24'd1 : 24'd0),
+    .q       (beat_count)
+  );
+
+  tdec_gated_register #(.WIDTH(24)) reg_discard_count (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (accept & ~active & (discard_count != '1)),
+    .d       (discard_count + 24'd1),
+    .q       (discard_count)
+  );
 
   // word sequence
   logic       record_valid;
@@ -405,6 +425,95 @@ module tdec_combiner (
     end
   end
 
+  // registers that load in every cycle of an active block
+  logic running;
+  assign running = active & ~blk_start & ~blk_stop;
+
+  logic [1:0][2:0][1:0] arrive_slot_next;
+  always_comb begin
+    for (int m = 0; m < 2; m++) begin
+      arrive_slot_next[m] = {arrive_slot[m][1:0], fetch_slot[m]};
+    end
+  end
+
+  tdec_gated_register #(.WIDTH(12)) reg_arrive_slot (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (running),
+    .d       (arrive_slot_next),
+    .q       (arrive_slot)
+  );
+
+  tdec_gated_register #(.WIDTH(10)) reg_parity_word (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (running),
+    .d       ({1'b0, cfg_r, 2'b00}),
+    .q       (parity_word)
+  );
+
+  tdec_gated_register #(.WIDTH(18)) reg_check_group (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (running),
+    .d       (check_next),
+    .q       (check_group)
+  );
+
+  tdec_gated_register #(.WIDTH(18)) reg_check_group_d (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (running),
+    .d       (check_group),
+    .q       (check_group_d)
+  );
+
+  // a checkpoint is taken while the block clears or runs
+  tdec_gated_register #(.WIDTH(24)) reg_checkpoint_value (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (ckpt_arm & ~blk_start & ~blk_stop & (active | clearing)),
+    .d       (ckpt_beats),
+    .q       (checkpoint_value)
+  );
+
+  // line data: the read return first, then the add stage, the later write winning
+  for (genvar i = 0; i < SLOTS; i++) begin : line
+    logic [1:0]  arrive_hit;
+    logic [1:0]  add_hit;
+    logic [63:0] line_next;
+
+    always_comb begin
+      for (int m = 0; m < 2; m++) begin
+        arrive_hit[m] = arrive_valid[m][2] & (arrive_slot[m][2] == 2'(i));
+        add_hit[m]    = add_valid & ~add_retire[m] & add_touched[m] & (add_slot[m] == 2'(i));
+      end
+      if (add_hit[1]) begin
+        line_next = add_new[1];
+      end else if (add_hit[0]) begin
+        line_next = add_new[0];
+      end else if (arrive_hit[1]) begin
+        line_next = buffer_rdata[127:64];
+      end else begin
+        line_next = buffer_rdata[63:0];
+      end
+    end
+
+    tdec_gated_register #(.WIDTH(64)) reg_slot_data (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
+      .load    (running & (|{arrive_hit, add_hit})),
+      .d       (line_next),
+      .q       (slot_data[i])
+    );
+  end
+
   assign fire = armed & active & ~copy_busy & ~snapshot_pending & ~in_copy & (beat_count >= checkpoint_value);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -415,17 +524,13 @@ module tdec_combiner (
         slot_word[i]    <= '0;
         slot_group[i]   <= '0;
         slot_mask[i]    <= '0;
-        slot_data[i]    <= '0;
         slot_fetch[i]   <= 1'b0;
         slot_fetched[i] <= 1'b0;
         slot_dirty[i]   <= 1'b0;
         slot_ok[i]      <= 1'b0;
       end
       for (int m = 0; m < 2; m++) begin
-        arrive_valid[m]     <= '0;
-        for (int k = 0; k < 3; k++) begin
-          arrive_slot[m][k] <= '0;
-        end
+        arrive_valid[m] <= '0;
       end
       add_valid   <= 1'b0;
       add_slot[0] <= '0;
@@ -440,7 +545,6 @@ module tdec_combiner (
         add_value[i] <= '0;
       end
       armed            <= 1'b0;
-      checkpoint_value <= '0;
       snapshot_pending <= 1'b0;
       budget           <= '0;
       in_copy          <= 1'b0;
@@ -449,10 +553,7 @@ module tdec_combiner (
       snapshot_late    <= 1'b0;
       snapshot_written <= 1'b0;
       check_valid      <= '0;
-      check_group      <= '0;
-      parity_word      <= '0;
       check_valid_d    <= '0;
-      check_group_d    <= '0;
     end else if (blk_start || blk_stop || !active) begin
       head  <= '0;
       count <= '0;
@@ -474,25 +575,19 @@ module tdec_combiner (
       if (blk_start || blk_stop) begin
         armed <= 1'b0;
       end else if (ckpt_arm && clearing) begin
-        armed            <= 1'b1;
-        checkpoint_value <= ckpt_beats;
+        armed <= 1'b1;
       end
     end else begin
       snapshot         <= 1'b0;
       snapshot_written <= 1'b0;
-      parity_word      <= {1'b0, cfg_r, 2'b00};
 
       // read returns
       for (int m = 0; m < 2; m++) begin
-        arrive_valid[m]   <= {arrive_valid[m][1:0], fetch_pick[m]};
-        arrive_slot[m][0] <= fetch_slot[m];
-        arrive_slot[m][1] <= arrive_slot[m][0];
-        arrive_slot[m][2] <= arrive_slot[m][1];
+        arrive_valid[m] <= {arrive_valid[m][1:0], fetch_pick[m]};
         if (fetch_pick[m]) begin
           slot_fetch[fetch_slot[m]] <= 1'b0;
         end
         if (arrive_valid[m][2]) begin
-          slot_data[arrive_slot[m][2]]    <= buffer_rdata[64*m +: 64];
           slot_fetched[arrive_slot[m][2]] <= 1'b1;
         end
       end
@@ -502,7 +597,6 @@ module tdec_combiner (
       if (add_valid) begin
         for (int w = 0; w < 2; w++) begin
           if (!add_retire[w] && add_touched[w]) begin
-            slot_data[add_slot[w]]  <= add_new[w];
             slot_dirty[add_slot[w]] <= 1'b1;
           end
         end
@@ -552,8 +646,7 @@ module tdec_combiner (
 
       // checkpoint
       if (ckpt_arm) begin
-        armed            <= 1'b1;
-        checkpoint_value <= ckpt_beats;
+        armed <= 1'b1;
       end else if (fire) begin
         armed <= 1'b0;
       end
@@ -576,10 +669,8 @@ module tdec_combiner (
       end
 
       // copy check of the two oldest unchecked words
-      check_valid <= {2{in_copy & ~all_copied}} & check_found;
-      check_group   <= check_next;
+      check_valid   <= {2{in_copy & ~all_copied}} & check_found;
       check_valid_d <= check_valid;
-      check_group_d <= check_group;
       for (int c = 0; c < 2; c++) begin
         if (check_valid_d[c] && check_copied[c]) begin
           for (int i = 0; i < SLOTS; i++) begin
