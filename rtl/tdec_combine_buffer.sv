@@ -34,15 +34,12 @@ module tdec_combine_buffer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clear_busy <= 1'b0;
-      clear_addr <= '0;
       clear_done <= 1'b0;
     end else begin
       clear_done <= 1'b0;
       if (clear_start) begin
         clear_busy <= 1'b1;
-        clear_addr <= '0;
       end else if (clear_busy) begin
-        clear_addr <= clear_addr + 9'd1;
         if (clear_addr == LAST_ADDRESS) begin
           clear_busy <= 1'b0;
           clear_done <= 1'b1;
@@ -50,6 +47,15 @@ module tdec_combine_buffer (
       end
     end
   end
+
+  tdec_gated_register #(.WIDTH(9)) reg_clear_addr (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (clear_start | clear_busy),
+    .d       (clear_start ? 9'd0 : clear_addr + 9'd1),
+    .q       (clear_addr)
+  );
 
   // the combiner always wins; the loader takes a macro the combiner leaves idle
   assign loader_grant = loader_en & ~combiner_en & {2{~clear_busy}};
@@ -68,27 +74,31 @@ module tdec_combine_buffer (
     // macro inputs come straight from these registers
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        mem_en[m]   <= 1'b0;
-        mem_we[m]   <= 1'b0;
-        mem_addr[m] <= '0;
-        mem_din[m]  <= '0;
+        mem_en[m] <= 1'b0;
+        mem_we[m] <= 1'b0;
       end else begin
         mem_en[m] <= request;
         mem_we[m] <= write;
-        if (clear_busy) begin
-          mem_addr[m] <= clear_addr;
-        end else if (take_combiner) begin
-          mem_addr[m] <= combiner_addr[9*m +: 9];
-        end else if (take_loader) begin
-          mem_addr[m] <= loader_addr[9*m +: 9];
-        end
-        if (clear_busy) begin
-          mem_din[m] <= '0;
-        end else if (take_combiner & combiner_we[m]) begin
-          mem_din[m] <= combiner_din[64*m +: 64];
-        end
       end
     end
+
+    tdec_gated_register #(.WIDTH(9)) reg_mem_addr (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
+      .load    (request),
+      .d       (clear_busy ? clear_addr : take_combiner ? combiner_addr[9*m +: 9] : loader_addr[9*m +: 9]),
+      .q       (mem_addr[m])
+    );
+
+    tdec_gated_register #(.WIDTH(64)) reg_mem_din (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
+      .load    (write),
+      .d       (clear_busy ? 64'd0 : combiner_din[64*m +: 64]),
+      .q       (mem_din[m])
+    );
 
     // read data is captured at the macro pins without logic in front
     always_ff @(posedge clk or negedge rst_n) begin
