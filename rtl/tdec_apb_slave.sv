@@ -215,38 +215,57 @@ module tdec_apb_slave (
   end
 
   // configuration registers
-  //
-  // Those with a non-zero reset value keep their multiplexers. In the
-  // testbench's two-state simulation the reset that holds from time zero has
-  // no falling edge, so a flop behind a closed gate would read zero there
-  // instead of its reset value.
-  always_ff @(posedge apb_pclk or negedge apb_rst_n) begin
-    if (!apb_rst_n) begin
-      block_size <= 12'd2560;
-      f1 <= 12'd39;
-      f2 <= 12'd80;
-      repetition <= 16'd3040;
-      iterations <= 4'd8;
-    end else if (write_enable) begin
-      case (word)
-        REG_BLOCK_SIZE: begin
-          block_size <= apb_pwdata[11:0];
-        end
-        REG_INTERLEAVER: begin
-          f1 <= apb_pwdata[11:0];
-          f2 <= apb_pwdata[27:16];
-        end
-        REG_REPETITION: begin
-          repetition <= apb_pwdata[15:0];
-        end
-        REG_ITERATIONS: begin
-          iterations <= apb_pwdata[3:0];
-        end
-        default: begin
-        end
-      endcase
-    end
-  end
+  tdec_gated_register #(
+    .WIDTH       (12),
+    .RESET       (1'b1),
+    .RESET_VALUE (12'd2560)
+  ) reg_block_size (
+    .clk     (apb_pclk),
+    .rst_n   (apb_rst_n),
+    .scan_en (scan_en),
+    .load    (write_enable && word == REG_BLOCK_SIZE),
+    .d       (apb_pwdata[11:0]),
+    .q       (block_size)
+  );
+
+  tdec_gated_register #(
+    .WIDTH       (24),
+    .RESET       (1'b1),
+    .RESET_VALUE ({12'd80, 12'd39})
+  ) reg_interleaver (
+    .clk     (apb_pclk),
+    .rst_n   (apb_rst_n),
+    .scan_en (scan_en),
+    .load    (write_enable && word == REG_INTERLEAVER),
+    .d       ({apb_pwdata[27:16], apb_pwdata[11:0]}),
+    .q       ({f2, f1})
+  );
+
+  tdec_gated_register #(
+    .WIDTH       (16),
+    .RESET       (1'b1),
+    .RESET_VALUE (16'd3040)
+  ) reg_repetition (
+    .clk     (apb_pclk),
+    .rst_n   (apb_rst_n),
+    .scan_en (scan_en),
+    .load    (write_enable && word == REG_REPETITION),
+    .d       (apb_pwdata[15:0]),
+    .q       (repetition)
+  );
+
+  tdec_gated_register #(
+    .WIDTH       (4),
+    .RESET       (1'b1),
+    .RESET_VALUE (4'd8)
+  ) reg_iterations (
+    .clk     (apb_pclk),
+    .rst_n   (apb_rst_n),
+    .scan_en (scan_en),
+    .load    (write_enable && word == REG_ITERATIONS),
+    .d       (apb_pwdata[3:0]),
+    .q       (iterations)
+  );
 
   // checkpoint count
   tdec_gated_register #(
