@@ -27,6 +27,7 @@
     "rtl/tdec_engine_llr.sv",
     "rtl/tdec_engine_store.sv",
     "rtl/tdec_engine_trellis.sv",
+    "rtl/tdec_gated_register.sv",
     "rtl/tdec_loader.sv",
     "rtl/tdec_loader_columns.sv",
     "rtl/tdec_loader_modadd.sv",
