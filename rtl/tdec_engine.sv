@@ -117,6 +117,7 @@ module tdec_engine #(
   tdec_engine_buffer u_buffer (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .in_active       (in_active),
     .in_valid        (in_valid),
     .in_sys          (in_sys),

@@ -1,6 +1,7 @@
 module tdec_engine_buffer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        in_active,
   input  logic        in_valid,
@@ -52,18 +53,19 @@ module tdec_engine_buffer (
 
   // three windows of 16 steps, column = slot mod 3; the forward recursion
   // reads a row in the cycle that overwrites it and takes the old word
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 0; i < 48; i++) begin
-        entry[i] <= '0;
-      end
-    end else begin
-      for (int i = 0; i < 48; i++) begin
-        if (write_select[i]) begin
-          entry[i] <= stage[i / 16];
-        end
-      end
-    end
+  for (genvar i = 0; i < 48; i++) begin : row
+    tdec_gated_register #(
+      .WIDTH       (18),
+      .RESET       (1'b1),
+      .RESET_VALUE ('0)
+    ) reg_entry (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
+      .load    (write_select[i]),
+      .d       (stage[i / 16]),
+      .q       (entry[i])
+    );
   end
 
   // one-hot row read, then column select
