@@ -288,6 +288,7 @@ module tdec_engine #(
   tdec_engine_store u_store (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .beta           (backward_metrics[95:12]),
     .beta_reference (backward_reference),
     .write_select   (store_write),

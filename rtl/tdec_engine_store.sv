@@ -1,6 +1,7 @@
 module tdec_engine_store (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [83:0] beta,
   input  logic [11:0] beta_reference,
   input  logic [95:0] write_select,
@@ -18,19 +19,20 @@ module tdec_engine_store (
 
   // write copy j serves bits 14j to 14j+13, read copy j bits 28j to 28j+27;
   // a row is read by the forward recursion in the cycle that rewrites it
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int r = 0; r < 16; r++) begin
-        entry[r] <= '0;
-      end
-    end else begin
-      for (int j = 0; j < 6; j++) begin
-        for (int r = 0; r < 16; r++) begin
-          if (write_select[16*j+r]) begin
-            entry[r][14*j +: 14] <= beta_relative[14*j +: 14];
-          end
-        end
-      end
+  for (genvar r = 0; r < 16; r++) begin : row
+    for (genvar j = 0; j < 6; j++) begin : slice
+      tdec_gated_register #(
+        .WIDTH       (14),
+        .RESET       (1'b1),
+        .RESET_VALUE ('0)
+      ) reg_entry (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .scan_en (scan_en),
+        .load    (write_select[16*j+r]),
+        .d       (beta_relative[14*j +: 14]),
+        .q       (entry[r][14*j +: 14])
+      );
     end
   end
 
