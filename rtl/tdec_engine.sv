@@ -318,6 +318,7 @@ module tdec_engine #(
   ) u_boundary (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .hi_start      (hi_start),
     .hi_end        (hi_end),
     .code2         (code2),

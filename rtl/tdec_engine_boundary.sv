@@ -4,6 +4,7 @@ module tdec_engine_boundary #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        hi_start,
   input  logic        hi_end,
   input  logic        code2,
@@ -61,23 +62,39 @@ module tdec_engine_boundary #(
       if (!rst_n) begin
         pick_first <= '0;
         pick_second <= '0;
-        first <= '0;
-        second <= '0;
       end else begin
         pick_first <= {8{known_first & ~code}};
         pick_second <= {8{known_second & code}};
-        for (int s = 0; s < 8; s++) begin
-          if (commit_first[s]) begin
-            first[12*s +: 12] <= alpha_prev[12*s +: 12];
-          end
-          if (commit_second[s]) begin
-            second[12*s +: 12] <= alpha_prev[12*s +: 12];
-          end
-        end
       end
     end
 
     for (genvar s = 0; s < 8; s++) begin : state
+      tdec_gated_register #(
+        .WIDTH       (12),
+        .RESET       (1'b1),
+        .RESET_VALUE ('0)
+      ) reg_first (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .scan_en (scan_en),
+        .load    (commit_first[s]),
+        .d       (alpha_prev[12*s +: 12]),
+        .q       (first[12*s +: 12])
+      );
+
+      tdec_gated_register #(
+        .WIDTH       (12),
+        .RESET       (1'b1),
+        .RESET_VALUE ('0)
+      ) reg_second (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .scan_en (scan_en),
+        .load    (commit_second[s]),
+        .d       (alpha_prev[12*s +: 12]),
+        .q       (second[12*s +: 12])
+      );
+
       assign start_metrics[12*s +: 12] = ({12{pick_first[s]}} & first[12*s +: 12])
                                        | ({12{pick_second[s]}} & second[12*s +: 12]);
     end
@@ -95,23 +112,39 @@ module tdec_engine_boundary #(
       if (!rst_n) begin
         pick_first <= '0;
         pick_second <= '0;
-        first <= '0;
-        second <= '0;
       end else begin
         pick_first <= {8{known_first & ~code}};
         pick_second <= {8{known_second & code}};
-        for (int s = 0; s < 8; s++) begin
-          if (commit_first[s]) begin
-            first[12*s +: 12] <= beta_next[12*s +: 12];
-          end
-          if (commit_second[s]) begin
-            second[12*s +: 12] <= beta_next[12*s +: 12];
-          end
-        end
       end
     end
 
     for (genvar s = 0; s < 8; s++) begin : state
+      tdec_gated_register #(
+        .WIDTH       (12),
+        .RESET       (1'b1),
+        .RESET_VALUE ('0)
+      ) reg_first (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .scan_en (scan_en),
+        .load    (commit_first[s]),
+        .d       (beta_next[12*s +: 12]),
+        .q       (first[12*s +: 12])
+      );
+
+      tdec_gated_register #(
+        .WIDTH       (12),
+        .RESET       (1'b1),
+        .RESET_VALUE ('0)
+      ) reg_second (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .scan_en (scan_en),
+        .load    (commit_second[s]),
+        .d       (beta_next[12*s +: 12]),
+        .q       (second[12*s +: 12])
+      );
+
       assign end_metrics[12*s +: 12] = ({12{pick_first[s]}} & first[12*s +: 12])
                                      | ({12{pick_second[s]}} & second[12*s +: 12]);
     end
