@@ -82,6 +82,7 @@ module tdec_engine #(
   logic [11:0] backward_reference;
   logic [11:0] alpha_reference;
   logic [11:0] train_zero;
+  logic [11:0] reference_start;
   logic [95:0] start_metrics;
   logic [95:0] end_metrics;
   logic [83:0] beta_relative;
@@ -221,40 +222,65 @@ module tdec_engine #(
     logic [11:0] alpha;
     logic [11:0] beta;
     logic [11:0] train_value;
-    logic [11:0] backward_value;
+    logic [11:0] backward_start;
 
     assign train_value = train_valid[s] ? train_step[12*s +: 12] : train;
-    assign backward_value = backward_valid[s] ? backward_step[12*s +: 12] : backward;
+    assign backward_start = backward_end[s] ? end_metrics[12*s +: 12] : train_value;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        train <= '0;
-        backward <= '0;
-        alpha <= '0;
-        beta <= '0;
-      end else begin
-        // training restarts from zero in every slot
-        train <= slot_start[s] ? 12'd0 : train_value;
+    // training restarts from zero in every slot
+    tdec_gated_register #(
+      .WIDTH       (12),
+      .RESET       (1'b1),
+      .RESET_VALUE ('0)
+    ) reg_train (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
+      .load    (slot_start[s] | train_valid[s]),
+      .d       (slot_start[s] ? 12'd0 : train_step[12*s +: 12]),
+      .q       (train)
+    );
 
-        // the backward recursion starts from the training result or the end boundary
-        if (backward_load[s]) begin
-          backward <= backward_end[s] ? end_metrics[12*s +: 12] : train_value;
-        end else begin
-          backward <= backward_value;
-        end
+    // the backward recursion starts from the training result or the end boundary
+    tdec_gated_register #(
+      .WIDTH       (12),
+      .RESET       (1'b1),
+      .RESET_VALUE ('0)
+    ) reg_backward (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
+      .load    (backward_load[s] | backward_valid[s]),
+      .d       (backward_load[s] ? backward_start : backward_step[12*s +: 12]),
+      .q       (backward)
+    );
 
-        if (alpha_load[s]) begin
-          alpha <= start_metrics[12*s +: 12];
-        end else if (forward_valid[s]) begin
-          alpha <= alpha_step[12*s +: 12];
-        end
+    tdec_gated_register #(
+      .WIDTH       (12),
+      .RESET       (1'b1),
+      .RESET_VALUE ('0)
+    ) reg_alpha (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
+      .load    (alpha_load[s] | forward_valid[s]),
+      .d       (alpha_load[s] ? start_metrics[12*s +: 12] : alpha_step[12*s +: 12]),
+      .q       (alpha)
+    );
 
-        // step 0 of a segment is always a real step, so the capture needs no hold
-        if (beta_capture[s]) begin
-          beta <= backward_step[12*s +: 12];
-        end
-      end
-    end
+    // step 0 of a segment is always a real step, so the capture needs no hold
+    tdec_gated_register #(
+      .WIDTH       (12),
+      .RESET       (1'b1),
+      .RESET_VALUE ('0)
+    ) reg_beta (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
+      .load    (beta_capture[s]),
+      .d       (backward_step[12*s +: 12]),
+      .q       (beta)
+    );
 
     assign train_metrics[12*s +: 12] = train;
     assign backward_metrics[12*s +: 12] = backward;
@@ -265,25 +291,33 @@ module tdec_engine #(
   // state 0 copies for the normalisation subtractors, which would otherwise
   // put 14 more pins on every state 0 bit
   assign train_zero = train_valid[0] ? train_step[11:0] : train_metrics[11:0];
+  assign reference_start = backward_end[8] ? end_metrics[11:0] : train_zero;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      backward_reference <= '0;
-      alpha_reference <= '0;
-    end else begin
-      if (backward_load[8]) begin
-        backward_reference <= backward_end[8] ? end_metrics[11:0] : train_zero;
-      end else if (backward_valid[8]) begin
-        backward_reference <= backward_step[11:0];
-      end
+  tdec_gated_register #(
+    .WIDTH       (12),
+    .RESET       (1'b1),
+    .RESET_VALUE ('0)
+  ) reg_backward_reference (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (backward_load[8] | backward_valid[8]),
+    .d       (backward_load[8] ? reference_start : backward_step[11:0]),
+    .q       (backward_reference)
+  );
 
-      if (alpha_load[8]) begin
-        alpha_reference <= start_metrics[11:0];
-      end else if (forward_valid[8]) begin
-        alpha_reference <= alpha_step[11:0];
-      end
-    end
-  end
+  tdec_gated_register #(
+    .WIDTH       (12),
+    .RESET       (1'b1),
+    .RESET_VALUE ('0)
+  ) reg_alpha_reference (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (alpha_load[8] | forward_valid[8]),
+    .d       (alpha_load[8] ? start_metrics[11:0] : alpha_step[11:0]),
+    .q       (alpha_reference)
+  );
 
   tdec_engine_store u_store (
     .clk            (clk),
