@@ -268,19 +268,24 @@ module tdec_engine #(
       .q       (alpha)
     );
 
-    // step 0 of a segment is always a real step, so the capture needs no hold
-    tdec_gated_register #(
-      .WIDTH       (12),
-      .RESET       (1'b1),
-      .RESET_VALUE ('0)
-    ) reg_beta (
-      .clk     (clk),
-      .rst_n   (rst_n),
-      .scan_en (scan_en),
-      .load    (beta_capture[s]),
-      .d       (backward_step[12*s +: 12]),
-      .q       (beta)
-    );
+    // step 0 of a segment is always a real step, so the capture needs no hold;
+    // engine 0 has no engine below it to read the capture, so it has no register
+    if (INDEX != 0) begin : capture
+      tdec_gated_register #(
+        .WIDTH       (12),
+        .RESET       (1'b1),
+        .RESET_VALUE ('0)
+      ) reg_beta (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .scan_en (scan_en),
+        .load    (beta_capture[s]),
+        .d       (backward_step[12*s +: 12]),
+        .q       (beta)
+      );
+    end else begin : no_capture
+      assign beta = '0;
+    end
 
     assign train_metrics[12*s +: 12] = train;
     assign backward_metrics[12*s +: 12] = backward;
