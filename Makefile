@@ -260,14 +260,19 @@ test-equivalence: $(SYNTH_NETLIST) $(CHECK_DIR)/netlist/$(EQUIVALENCE_STAGE).v
 	@echo "equivalence failed both netlists with an inverted output, as it must"
 
 # four-state start of the RTL: no control output unknown once the resets have acted
-XCHECK_FILES = $(STDCELL_MODELS) $(SRAM_MODELS) $(RTL_FILES) tests/xcheck/tdec_xcheck_tb.sv
+XCHECK_FILES = $(STDCELL_MODELS) $(SRAM_MODELS) $(RTL_FILES) tests/xcheck/tdec_xcheck_tb.sv \
+               tests/xcheck/tdec_gate_watch.sv
 xcheck:
 	@mkdir -p $(CHECK_DIR)/xcheck
 	@$(call timed,xcheck) $(call simulate,tdec_xcheck_tb,$(XCHECK_FILES)) > $(CHECK_DIR)/xcheck/xcheck.log 2>&1; \
 	  status=$$?; grep -h "^XCHECK" $(CHECK_DIR)/xcheck/xcheck.log | tail -n 25; cat $(CHECK_DIR)/xcheck.time; \
 	  test $$status -eq 0 && grep -q "^XCHECK PASS" $(CHECK_DIR)/xcheck/xcheck.log
 
-# the same run with the pass-through reset left out must fail
+# the same run with the pass-through reset left out must fail, and so must a run in which the
+# crossbar's sequencer state has no reset, which leaves the crossbar gate's enable unknown
+XCHECK_FAULT = $(RTL_DIR)/tdec_crossbar_setup.sv
+XCHECK_FAULT_GATE = u_gate_xbar
+XCHECK_FAULT_FILES = $(patsubst $(XCHECK_FAULT),$(CHECK_DIR)/xcheck/$(notdir $(XCHECK_FAULT)),$(XCHECK_FILES))
 test-xcheck:
 	@mkdir -p $(CHECK_DIR)/xcheck
 	@if $(call simulate,tdec_xcheck_tb,$(XCHECK_FILES) +skip_reset=axi) > $(CHECK_DIR)/xcheck/bad.log 2>&1; then \
@@ -275,6 +280,16 @@ test-xcheck:
 	@grep -h "^XCHECK unknown" $(CHECK_DIR)/xcheck/bad.log | head -n 3
 	@grep -h "XCHECK FAIL" $(CHECK_DIR)/xcheck/bad.log
 	@echo "xcheck failed the run without the pass-through reset, as it must"
+	@sed -f tests/xcheck/unreset_enable.sed $(XCHECK_FAULT) > $(CHECK_DIR)/xcheck/$(notdir $(XCHECK_FAULT))
+	@! cmp -s $(XCHECK_FAULT) $(CHECK_DIR)/xcheck/$(notdir $(XCHECK_FAULT)) || \
+	  { echo "test-xcheck: $(XCHECK_FAULT) was not changed"; exit 1; }
+	@if $(call simulate,tdec_xcheck_tb,$(XCHECK_FAULT_FILES)) > $(CHECK_DIR)/xcheck/unreset.log 2>&1; then \
+	  echo "xcheck passed a clock gate enable without reset"; exit 1; fi
+	@grep -q "^XCHECK unknown clock gate .*\.$(XCHECK_FAULT_GATE):" $(CHECK_DIR)/xcheck/unreset.log || \
+	  { echo "xcheck did not name $(XCHECK_FAULT_GATE)"; exit 1; }
+	@grep -h "^XCHECK unknown clock gate" $(CHECK_DIR)/xcheck/unreset.log | head -n 3
+	@grep -h "XCHECK FAIL" $(CHECK_DIR)/xcheck/unreset.log
+	@echo "xcheck failed the run with the crossbar's sequencer state left without reset, as it must"
 
 # scan shift through every chain of a layout, with the chain lengths of the scan report
 SCAN_STAGE ?= final

@@ -153,6 +153,12 @@ module tdec_xcheck_tb;
   int checked;
   int unknown;
 
+  // clock gates, each counted and sampled by the watcher bound into it
+  int gates;
+  int gate_samples;
+  int gate_unknown;
+  bit gate_checking;
+
   task automatic check_controls(input string edge_name);
     for (int index = 0; index < 20; index++) begin
       if ($isunknown(controls[35 - index])) begin
@@ -292,6 +298,7 @@ module tdec_xcheck_tb;
     axi_aresetn = 1'b1;
     @(negedge apb_pclk);
     apb_presetn = 1'b1;
+    gate_checking = 1'b1;
     repeat (20) @(posedge clk);
 
     fork
@@ -306,8 +313,14 @@ module tdec_xcheck_tb;
     join
     repeat (40) @(posedge clk);
 
+    gate_checking = 1'b0;
     checking = 1'b0;
     $display("XCHECK %0d samples, %0d unknown control outputs", checked, unknown);
+    $display("XCHECK %0d clock gates, %0d samples, %0d unknown", gates, gate_samples, gate_unknown);
+    if (gates == 0 || gate_samples == 0 || gate_unknown != 0) begin
+      $error("XCHECK FAIL: clock gates");
+      $finish;
+    end
     if (unknown != 0 || checked == 0) begin
       $error("XCHECK FAIL");
     end else begin

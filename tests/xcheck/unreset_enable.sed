@@ -1,0 +1,1 @@
+/if (!rst_n) begin/{n;/^ *state *<= IDLE;$/d}
