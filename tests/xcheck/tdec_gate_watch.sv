@@ -1,5 +1,4 @@
 module tdec_gate_watch (
-  input logic clk,
   input logic enable,
   input logic gclk
 );
@@ -22,9 +21,10 @@ module tdec_gate_watch (
     tdec_xcheck_tb.gates++;
   end
 
-  // Sampled 1 ps after each rising edge of the gate's clock, when gclk shows
-  // the enable that the latch took in the low phase before it.
-  always @(posedge clk) begin
+  // Sampled 1 ps after each rising edge of the core clock rather than the
+  // gate's own, since a gate below a closed unit gate sees no clock edge and
+  // its enable must be known all the same.
+  always @(posedge tdec_xcheck_tb.clk) begin
     if (tdec_xcheck_tb.gate_checking) begin
       #0.001;
       tdec_xcheck_tb.gate_samples++;
@@ -40,7 +40,6 @@ module tdec_gate_watch (
 endmodule
 
 bind tdec_clock_gate tdec_gate_watch u_xcheck_watch (
-  .clk    (clk),
   .enable (enable),
   .gclk   (gclk)
 );
