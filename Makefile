@@ -223,7 +223,8 @@ STDCELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_s
 SRAM_MODELS = $(SRAM_DIR)/verilog/$(BUFFER_MACRO).v $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
               $(SRAM_DIR)/verilog/$(BANK_MACRO).v $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 timed = /usr/bin/time -f "$(1): %e s elapsed" -o $(CHECK_DIR)/$(1).time
-.PHONY: equivalence equivalence-synth equivalence-layout test-equivalence xcheck test-xcheck scan-flush test-scan-flush
+.PHONY: equivalence equivalence-synth equivalence-layout test-equivalence xcheck test-xcheck scan-flush test-scan-flush \
+        scan-capture test-scan-capture
 
 # layout databases as netlists
 $(CHECK_DIR)/netlist/%.v: THREADS = $(CHECK_THREADS)
@@ -318,6 +319,42 @@ test-scan-flush: $(SCAN_NETLIST) $(SCAN_REPORT) $(CHECK_DIR)/scan/cells.v
 	@grep -h "^SCAN chain" $(CHECK_DIR)/scan/broken.log | grep -v " 0 wrong" | head -n 5
 	@grep -h "SCAN FAIL" $(CHECK_DIR)/scan/broken.log
 	@echo "scan-flush failed the broken chain, as it must"
+
+# one capture pulse in test mode after a shift: a clock gate with GATE 0 must hold its flops and
+# one with GATE 1 must load them; a netlist without scan (CAPTURE_DEPOSIT=1) is loaded by forcing
+# every flop's D instead of shifting
+CAPTURE_DIR = $(CHECK_DIR)/capture
+capture_map = python3 checks/capture_map.py $(1) $(2) --models $(CHECK_DIR)/scan/cells.v tests/scan/sg13g2_slgcp_1.v \
+              --gate-cell $(CLOCK_GATE_CELL) $(if $(CAPTURE_DEPOSIT),--deposit) > $(2:.sv=.log) 2>&1; \
+              status=$$?; cat $(2:.sv=.log); test $$status -eq 0
+capture_loading = $(if $(CAPTURE_DEPOSIT),+deposit,$(scan_lengths))
+capture_inputs = $(SCAN_NETLIST) $(if $(CAPTURE_DEPOSIT),,$(SCAN_REPORT)) $(CHECK_DIR)/scan/cells.v
+
+scan-capture: $(capture_inputs)
+	@mkdir -p $(CAPTURE_DIR)
+	@$(call capture_map,$(SCAN_NETLIST),$(CAPTURE_DIR)/map.sv)
+	@$(call timed,scan-capture) $(call simulate_netlist,tdec_capture_tb,$(SCAN_MODELS) $(SCAN_NETLIST) \
+	  $(CAPTURE_DIR)/map.sv tests/scan/tdec_capture_tb.sv $(capture_loading)) > $(CAPTURE_DIR)/capture.log 2>&1; \
+	  status=$$?; grep -h "^CAPTURE" $(CAPTURE_DIR)/capture.log | tail -n 20; cat $(CHECK_DIR)/scan-capture.time; \
+	  test $$status -eq 0 && grep -q "^CAPTURE PASS" $(CAPTURE_DIR)/capture.log
+
+# the same run on a copy whose gates take SCE from test_mode, as in release 1.0, must fail at a
+# gate with GATE 0
+test-scan-capture: $(capture_inputs)
+	@mkdir -p $(CAPTURE_DIR)
+	@sed -f tests/scan/sce_on_test_mode.sed $(SCAN_NETLIST) > $(CAPTURE_DIR)/sce_on_test_mode.v
+	@! cmp -s $(SCAN_NETLIST) $(CAPTURE_DIR)/sce_on_test_mode.v || \
+	  { echo "test-scan-capture: no SCE pin was moved to test_mode"; exit 1; }
+	@$(call capture_map,$(CAPTURE_DIR)/sce_on_test_mode.v,$(CAPTURE_DIR)/sce_on_test_mode_map.sv)
+	@if $(call simulate_netlist,tdec_capture_tb,$(SCAN_MODELS) $(CAPTURE_DIR)/sce_on_test_mode.v \
+	  $(CAPTURE_DIR)/sce_on_test_mode_map.sv tests/scan/tdec_capture_tb.sv $(capture_loading)) \
+	  > $(CAPTURE_DIR)/sce_on_test_mode.log 2>&1; then \
+	  echo "scan-capture passed gates whose SCE is on test_mode"; exit 1; fi
+	@grep -q "^CAPTURE wrong: .* with GATE 0" $(CAPTURE_DIR)/sce_on_test_mode.log || \
+	  { echo "scan-capture failed, but at no gate with GATE 0"; tail -n 5 $(CAPTURE_DIR)/sce_on_test_mode.log; exit 1; }
+	@grep -h "^CAPTURE wrong" $(CAPTURE_DIR)/sce_on_test_mode.log | head -n 3
+	@grep -h "^CAPTURE GATE\|CAPTURE FAIL" $(CAPTURE_DIR)/sce_on_test_mode.log
+	@echo "scan-capture failed the gates whose SCE is on test_mode, as it must"
 
 # the views read back: the block placed from its abstract and timing model in a minimal top, against
 # its own flat reading of the final netlist and the corner's parasitics, both under the hand-off
@@ -495,6 +532,7 @@ layout-checks:
 	$(MAKE) views check-views test-check-views THREADS=$(CHECK_THREADS)
 	$(MAKE) xcheck test-xcheck
 	$(MAKE) scan-flush test-scan-flush
+	$(MAKE) scan-capture test-scan-capture
 	$(MAKE) shift-power test-shift-power
 
 # every level from a clean build to GDS and the hand-off views, then the whole sign-off with its
