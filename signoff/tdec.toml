@@ -58,12 +58,12 @@ reason = "four-phase request and acknowledge of commands and status between apb_
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb.u_slave.cmd_hold_*"]
-reason = "command and configuration held in registers loaded with the request and unchanged until its acknowledge; the core side captures them when the synchronized request (u_sync_cmd_req) rises"
+from = ["u_apb.u_slave.cmd_hold_*", "u_apb.u_slave.reg_cmd_hold_*"]
+reason = "command and configuration held in registers loaded with the request (the code bits through a multiplexer, the wider fields behind their clock gates) and unchanged until its acknowledge; the core side captures them when the synchronized request (u_sync_cmd_req) rises"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb.u_core_side.status_hold_*"]
+from = ["u_apb.u_core_side.reg_status_hold_*"]
 reason = "a status copy held in registers loaded with the status request and unchanged until its acknowledge; the APB side copies it when the synchronized request (u_sync_status_req) rises"
 
 [[crossing]]
@@ -95,3 +95,13 @@ built = "build/views/tdec_slow_1p08V_125C.lib"
 [[rebuilt]]
 committed = "views/tdec_fast_1p32V_m40C.lib"
 built = "build/views/tdec_fast_1p32V_m40C.lib"
+
+# release 1.1 targets: register clock gating recovers power and area against release 1.0
+# (177.96 mW on the workload, die 6,194,567 um2)
+[[goal]]
+figure = "power_mw"
+max = 150
+
+[[goal]]
+figure = "die_area_um2"
+max = 5900000
