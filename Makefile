@@ -435,6 +435,31 @@ test-density: checks/density.py
 	@grep "has no Metal5" $(CHECK_DIR)/density/bad.log
 	@echo "density failed the layout without Metal5, as it must"
 
+# registers behind a hold multiplexer, grouped by enable, with the load fraction of each group in the
+# sign-off workload and an estimate of register clock gating; not judged
+ENABLE_NETLIST ?= $(SYNTH_NETLIST)
+ENABLE_REGISTERS ?= $(SYNTH_DIR)/registers.tsv
+ENABLE_ACTIVITY ?= $(SIGNOFF_OUT)/tdec/activity/activity.tcl
+ENABLE_RELEASE_POWER ?= 177.96,29.57,92.51,24.09
+enable_groups_run = python3 checks/enable_groups.py --netlist $(1) --registers $(ENABLE_REGISTERS) --activity $(2) \
+                    $(foreach lib,$(SYNTH_LIB_FILES),--liberty $(lib)) --power-liberty $(firstword $(TYP_LIB_FILES)) \
+                    --scan-swap "$(SCAN_SWAP_MAP)" --release-power $(ENABLE_RELEASE_POWER)
+.PHONY: enable-groups test-enable-groups
+
+enable-groups: checks/enable_groups.py
+	@mkdir -p $(CHECK_DIR)/enable_groups
+	@$(call enable_groups_run,$(ENABLE_NETLIST),$(ENABLE_ACTIVITY)) --groups $(CHECK_DIR)/enable_groups/groups.tsv \
+	  --report $(CHECK_DIR)/enable_groups/report.txt
+
+# the same run must fail on an activity without the flops' outputs, which most enables come from
+test-enable-groups: checks/enable_groups.py
+	@mkdir -p $(CHECK_DIR)/enable_groups
+	@grep -v '\.Q)" ' $(ENABLE_ACTIVITY) > $(CHECK_DIR)/enable_groups/no_outputs.tcl
+	@if $(call enable_groups_run,$(ENABLE_NETLIST),$(CHECK_DIR)/enable_groups/no_outputs.tcl) \
+	  > $(CHECK_DIR)/enable_groups/bad.log 2>&1; then echo "enable-groups passed an activity without flop outputs"; exit 1; fi
+	@tail -n 1 $(CHECK_DIR)/enable_groups/bad.log
+	@echo "enable-groups failed the activity without flop outputs, as it must"
+
 # continuous integration and sign-off
 SIGNOFF_JOBS ?= 8
 SIGNOFF_OUT ?= $(BUILD)/signoff
