@@ -34,11 +34,16 @@ build                                                                           
                                                                                  dd3bd0d
 release-1.0, dd3bd0d  dd3bd0d  sign-off    +0.600  0.000  +0.077  0         0    same figures;
                                                                                  --release passed
+register-enables      dd3bd0d  synthesis   --      --     --      --        --   15,448 flops in
+                               netlist                                           groups of 4+,
+                                                                                 153 mW (estimate)
 ====================  =======  ==========  ======  =====  ======  ========  ===  ==============
 
 The synthesis slack is the synthesis tool's own estimate of the layout. The
 shift-power row is an estimate on the release layout, with no timing of its
-own; the release row gives the sign-off slack of the release commit.
+own; the release row gives the sign-off slack of the release commit. The
+register-enables row measures the release netlist with the sign-off workload's
+activity and estimates the power of register clock gating.
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run,
 as written by ``signoff run --record``; the record check compares later runs
 with it.
