@@ -1,7 +1,7 @@
 Release 1.0: one clean make signoff
 ===================================
 
-Release 1.0 is commit dd3bd0d, tagged ``v1.0``. Its design, constraints,
+Release 1.0 is commit dd3bd0d. Its design, constraints,
 flow and sign-off configuration are those of a4a7179, which holds the design
 limit on transitions (``slew-limit.rst``), the flow's extraction at the
 sign-off corners (``flow-correlation.rst``), the hand-off views
@@ -321,6 +321,78 @@ found the run's figures equal to those in ``runs/signoff.csv`` (19 of 19).
 At more than 10,000 cells the release bars run the kit's DRC deck without
 the extra rules, which the ``make signoff`` run had included (862 rules,
 0 markers). ``signoff/pending`` is empty.
+
+Release 1.0.1: sign-off that does not depend on the machine's speed
+--------------------------------------------------------------------
+
+Release 1.0.1 is commit 473b304. Its design, constraints and flow are those
+of release 1.0; only the sign-off configuration changes. On another machine
+of the same kind (15 cores, 48 GB), ``make signoff THREADS=8
+SIGNOFF_JOBS=8`` on a clean clone of 7f8d1b2 rebuilt every stage and the
+views, recorded figures byte-equal to ``runs/signoff.csv``, and then ended
+after 3 h 43 min with::
+
+    ERROR drc          2 of 3 items passed, 12550 s
+            error run: klayout had not finished after 180 minutes (patience = 3 triples every time-out); see build/signoff/tdec/drc/extra0.log
+    SIGNOFF FAIL tdec (not signed off): 29 passed; failed: drc; not applicable: frozen, levels, faults, record
+
+The deck that timed out, ``extra0``, holds the kit's 181 extra front-end
+rules and runs flat on one thread. The sign-off command allows a deck of a
+die over its size limit 180 minutes, multiplied by the configuration's
+``patience`` (1 until then). The other five extra decks took 27 to 57
+minutes there, 1.7 to 2.7 times as long as here, so at 2.7 times ``extra0``
+needs about 240 minutes. The configuration now sets ``patience = 3``, so
+that every tool's time-out is three times the command's own and a large
+deck may take 540 minutes, more than twice that estimate. The extra rules
+stay in the DRC of ``make signoff``.
+
+Run at 473b304
+~~~~~~~~~~~~~~
+
+A fresh clone of 473b304 with an empty build folder (a link to a cache
+folder) and the locked limits beside it::
+
+    make signoff THREADS=8 SIGNOFF_JOBS=8
+
+rebuilt synthesis, every layout stage, the GDS and the views, and ran the
+whole sign-off command, which ended in ``SIGNOFF PASS tdec: 30 passed;
+not applicable: frozen, levels, faults, record`` with the lock compared
+(3 of 3 locked files), and then the project's own checks, which passed.
+Exit status 0 after 6,744 s (1 h 52 min). The machine also ran other work
+meanwhile, up to its 15 cores.
+
+* The figures that the run wrote to ``runs/signoff.csv`` are byte-equal to
+  the committed file (setup +0.600 ns, hold +0.077 ns, 177.96 mW, die
+  6,194,567 um2, 149,648 cells).
+* The netlist, LEF, both Liberty models, both SPEF files and both SDC files
+  of ``make views`` are byte-equal to those of the release 1.0 build of
+  dd3bd0d, and so is the final DEF.
+* The GDS differs from that of release 1.0 only in the time stamps of its
+  library and of its 364 cell definitions: read record by record, with the
+  BGNLIB and BGNSTR dates set aside, the 21,416,030 records are equal.
+
+DRC took 6,004 s. Its decks, from the start of each tool to its log's last
+line on this machine (the deck's own count in the last column):
+
+==========  =================================  ==========  ==========  ===========
+deck        rules                              threads     wall, s     deck's own
+==========  =================================  ==========  ==========  ===========
+extra0      extra front end                    1           5,223       5,196
+extra1      extra                              1           1,076       731
+extra2      extra                              1           1,791       1,777
+extra3      extra                              1           1,659       1,656
+extra4      extra                              1           2,201       2,139
+extra5      extra                              1           949         947
+back        main, back end                     2           842         754
+front       main, front end                    2           712         710
+wells       main, wells                        1           462         461
+==========  =================================  ==========  ==========  ===========
+
+At release 1.0 on this machine ``extra0`` took 5,331 s and the other extra
+decks 608 to 2,043 s. On the slower machine it exceeded 10,800 s, so a whole
+run can take 3 h 43 min or more there; with the new time-outs a run that
+reaches its end can last up to about 10 hours in the worst case. A whole run
+should be started early in a session.
 
 CI
 --

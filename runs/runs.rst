@@ -34,6 +34,9 @@ build                                                                           
                                                                                  dd3bd0d
 release-1.0, dd3bd0d  dd3bd0d  sign-off    +0.600  0.000  +0.077  0         0    same figures;
                                                                                  --release passed
+release-1.0.1         473b304  sign-off    +0.600  0.000  +0.077  0         0    same figures and
+                                                                                 views; DRC decks
+                                                                                 timed
 register-enables      dd3bd0d  synthesis   --      --     --      --        --   15,448 flops in
                                netlist                                           groups of 4+,
                                                                                  153 mW (estimate)

@@ -44,29 +44,41 @@ column says otherwise.
 | equivalence of the last netlist to the RTL | proved | proved in two steps | `make equivalence` |
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built by `make views`, LEF and Liberty equal to a rebuild, read back within 0.017 ns | sign-off rebuilt check, `make check-views` |
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit dd3bd0d, tagged `v1.0` (`runs/release-1.0.rst`). Its
-design, constraints, flow and sign-off configuration are those of a4a7179;
-later commits up to dd3bd0d change documents, run records,
-`runs/signoff.csv`, the CI part of the Makefile and the Makefile's stamp
-renewal.
+A release is named by its commit. Release 1.0 is commit dd3bd0d and release
+1.0.1 is commit 473b304, the same design, constraints and flow with the
+sign-off configuration's time-outs tripled (`runs/release-1.0.rst`, "Release
+1.0.1"). Git tags are not part of the repository.
 
-- From a clean checkout of dd3bd0d, with an empty build folder and the
-  locked limits beside it, `make signoff THREADS=8 SIGNOFF_JOBS=8` rebuilt
-  every stage to GDS and the hand-off views, ran the whole sign-off command,
-  which ended in **SIGNOFF PASS** at the level `tdec` (30 passed, the lock
-  compared, the outline goal in), and then the project's own checks, which
-  passed; exit status 0 after 1 h 58 min. The figures it recorded were
-  byte-equal to `runs/signoff.csv`, and the LEF and Liberty it built to
-  those in `views/`.
-- On that build, `signoff run signoff/tdec.toml --release` passed (SIGNOFF
-  PASS, 31 passed, the lock and the recorded figures compared; frozen,
-  levels and faults not applicable) in 37 min.
+A release is rebuilt from a clean checkout of its commit, with an empty
+build folder and the locked limits beside the checkout:
+
+    git checkout 473b304
+    make signoff THREADS=8 SIGNOFF_JOBS=8
+
+This rebuilds synthesis, every layout stage, the GDS and the views, runs the
+whole sign-off command, and then the project's own checks. Release 1.0 is
+rebuilt the same way from 473b304, whose time-outs it needs. The run took
+1 h 52 min on the release machine at 473b304. The slowest run seen, on
+another machine of the same kind at 7f8d1b2, took 3 h 43 min and ended in
+the DRC time-out that release 1.0.1 removes. With the present time-outs a
+run that reaches its end can last up to about 10 hours on a slow machine, so
+a whole run should be started early in a session.
+
+- From a clean checkout of dd3bd0d, `make signoff THREADS=8
+  SIGNOFF_JOBS=8` ended in **SIGNOFF PASS** at the level `tdec` (30 passed,
+  the lock compared, the outline goal in) and the project's own checks
+  passed; exit status 0 after 1 h 58 min. On that build, `signoff run
+  signoff/tdec.toml --release` passed (31 passed, the lock and the recorded
+  figures compared) in 37 min.
+- From a clean checkout of 473b304, `make signoff THREADS=8
+  SIGNOFF_JOBS=8` ended in **SIGNOFF PASS** (30 passed, the lock compared)
+  and the own checks passed; exit status 0 after 1 h 52 min. Its recorded
+  figures, netlist, LEF, Liberty, SPEF and SDC views are byte-equal to those
+  of release 1.0, and its GDS differs only in time stamps. The DRC time of
+  each deck is in the release record.
 - `signoff/pending` is empty.
-- Earlier runs gave the same figures: `make signoff` on clean checkouts of
-  a4a7179 and, on a second machine, of 5ce19c6, and `--release` on the
-  build of a4a7179 with the checkout at 3e57eab.
 
 Closed:
 
