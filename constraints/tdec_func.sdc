@@ -13,9 +13,9 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# scan enable is held low in functional operation
+# scan enable is held low in functional operation, which leaves every clock gate on its enable
 set_case_analysis 0 [get_ports scan_en]
-# test mode is held low, which leaves the clock gates, reset synchronizers and SRAM enables functional
+# test mode is held low, which leaves the reset synchronizers and SRAM enables functional
 set_case_analysis 0 [get_ports test_mode]
 
 # port drivers and loads

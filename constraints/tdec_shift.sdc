@@ -13,9 +13,9 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# scan enable is held high while the chains shift
+# scan enable is held high while the chains shift, which opens every clock gate
 set_case_analysis 1 [get_ports scan_en]
-# test mode high opens the clock gates, bypasses the reset synchronizers and disables the SRAMs
+# test mode high bypasses the reset synchronizers and disables the SRAMs
 set_case_analysis 1 [get_ports test_mode]
 
 # port drivers and loads
