@@ -30,8 +30,8 @@ export CORE_ASPECT_RATIO = 0.625
 export CORE_MARGIN = 20
 # the outline in microns, fixed at RTL freeze from the measured cell area and the three settings above,
 # which it overrides from then on
-export DIE_AREA = 0 0 3145.44 1969.38
-export CORE_AREA = 20.16 22.68 3125.28 1946.70
+export DIE_AREA = 0 0 3055.20 1908.90
+export CORE_AREA = 20.16 22.68 3035.04 1886.22
 export PLACE_SITE = CoreSite
 export MACRO_PLACE_HALO = 10 10
 # bank pairs from west to east, pair e holding banks 2e and 2e+1
@@ -119,9 +119,12 @@ export DETAILED_ROUTE_END_ITERATION = 64
 export ROUTED_HOLD_SLACK_MARGIN = 0.05
 export EXTRACTION_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 # extracted capacitance at the sign-off corners: max RC in the slow scenes, min RC in the fast ones,
-# from the one nominal extraction, with resistance unscaled
-export EXTRACTION_CAP_SCALE_SLOW = 1.12
-export EXTRACTION_CAP_SCALE_FAST = 0.88
+# from the one nominal extraction, with resistance unscaled. On the same routed wires the router's
+# extraction reads 2.6% more capacitance in all than the sign-off extraction (5.6% at the median
+# net), which left a 6.5 ns logic path 0.10 ns later in the flow than at sign-off. The corner
+# factors 1.12 and 0.88 are therefore divided by 1.03.
+export EXTRACTION_CAP_SCALE_SLOW = 1.087
+export EXTRACTION_CAP_SCALE_FAST = 0.854
 
 # finishing and GDS
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
