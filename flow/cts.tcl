@@ -295,20 +295,34 @@ foreach pin [concat [get_fanout -from $inputs -endpoints_only] [get_fanin -to [a
   }
 }
 
-# Registers of each clock by branch, behind a clock gate or free, and those at the ports, against
-# the mean arrival of the clock. The gated branches are balanced against the free one by the tree.
+# Registers of each clock by unit, those behind a register gate apart from those on the tree's
+# leaf buffers (free or behind the unit's gate), and those at the ports, against the mean arrival
+# of the clock. A register gate drives its flops directly, so its delay stands in for a leaf buffer's.
+proc unit_of {name} {
+  set path {}
+  foreach part [split $name .] {
+    lappend path $part
+    if {[string match u_* $part]} {
+      return [join $path .]
+    }
+  }
+  return top
+}
+
 set report [open $report_dir/5_cts_clock_spread.rpt w]
-puts $report [format "%-10s %-6s %-24s %9s %9s %9s %9s %9s %9s" clock corner registers count min_ns mean_ns max_ns from_mean to_mean]
+puts $report [format "%-10s %-6s %-30s %9s %9s %9s %9s %9s %9s" clock corner registers count min_ns mean_ns max_ns from_mean to_mean]
 foreach clock [all_clocks] {
   set name [get_name $clock]
   set groups [dict create]
   foreach pin [all_registers -rise_clock $name -edge_triggered -clock_pins] {
     set pin_name [get_full_name $pin]
     if {[[[$block findInst [get_full_name [get_cells -of_objects $pin]]] getMaster] isBlock]} continue
-    set group free
+    set group "[unit_of $pin_name] buffers"
     foreach ancestor [clock_ancestors [$block findITerm $pin_name]] {
       if {[[$ancestor getMaster] getName] eq $::env(CLOCK_GATE_CELL)} {
-        set group [$ancestor getName]
+        if {![string match u_gate_* [$ancestor getName]]} {
+          set group "[unit_of $pin_name] gates"
+        }
         break
       }
     }
@@ -328,7 +342,7 @@ foreach clock [all_clocks] {
       set times [lmap pin $pins { dict get $arrival $pin }]
       set low [tcl::mathfunc::min {*}$times]
       set high [tcl::mathfunc::max {*}$times]
-      puts $report [format "%-10s %-6s %-24s %9d %9.3f %9.3f %9.3f %+9.3f %+9.3f" $name [lindex [split $scene _] 1] \
+      puts $report [format "%-10s %-6s %-30s %9d %9.3f %9.3f %9.3f %+9.3f %+9.3f" $name [lindex [split $scene _] 1] \
         $group [llength $pins] $low [mean $times] $high [expr {$low - $middle}] [expr {$high - $middle}]]
     }
   }
