@@ -6,7 +6,8 @@ requirements and the plan. Each finding below was shown with a concrete
 failing case. The table keeps the case, its severity, the fix taken into the
 specification, and the bench run (``+test=NAME``) or flow run that covers it.
 Findings D12 to D16 come from a second review of the plan against the
-specification.
+specification, and D17 to D19 from a review of register clock gating for
+release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -136,3 +137,37 @@ specification.
      - Crossing data sit in registers that the source's reset does not clear,
        loaded only when a request is raised; likewise for status.
      - ``resets``: APB reset during a command
+   * - D17
+     - At K = 2,560 in the second half-iteration a hard-decision segment
+       takes one bit a cycle at an interleaved position. A gate on an 8-bit
+       word with its multiplexers removed loads the write data into all eight
+       flops, seven decisions are lost and CRC-24A fails on a block that
+       should pass.
+     - medium
+     - The hard-decision bits are no gated group and keep their
+       multiplexers.
+     - the bench's early-stop runs (``fail_then_pass``, ``checkpoints``,
+       ``limits``) on the RTL and on the synthesized and final netlists; the
+       synthesis count by unit keeps 2,604 multiplexed flops in the
+       early-stop unit (specification, Clocks and resets)
+   * - D18
+     - The window-buffer row was given as 18 bits written once in sixteen
+       cycles, and a split into parts of eight left a 2-bit part that keeps
+       its multiplexer.
+     - low
+     - The buffer has 48 rows of 18 bits, one written each cycle; a group
+       wider than eight flops is split evenly, an 18-bit row into three
+       parts of six.
+     - the synthesis count of gates and multiplexed flops in the engine
+       buffers (144 gates a buffer, no multiplexed row bit)
+   * - D19
+     - With ``test_mode`` 1, ``scan_en`` 0 and one capture pulse, a row whose
+       enable is 0 captures if the gates are open in test mode and holds if
+       ``scan_en`` drives their test pin, so capture patterns written for one
+       miscompare on the other. The pin of the unit gates was left open.
+     - low
+     - ``scan_en`` drives the test pin of every gate, the unit gates
+       included.
+     - ``make scan-flush`` (shift through every chain of the final netlist)
+       and ``make scan-capture`` (a gate with its enable low holds its flops,
+       one with its enable high loads them)

@@ -433,12 +433,67 @@ instance (in ``u_apb``)         source                              crossing
 ``u_core_side.u_sync_status_ack`` ``u_slave.status_ack``            apb_pclk to clk
 ==============================  ==================================  ================
 
-Clock gates (``tdec_clock_gate`` on ``sg13g2_slgcp_1``) stop the clock of
-each engine, the crossbar, the loader, the early-stop unit and the combiner
-while the scheduler sees no work for them. The scheduler, the APB file, the
-slices, the banks' capture registers and every synchronizer run on the free
-clock. A unit keeps its state with its clock stopped, and its busy output
-needs no clock edge to fall.
+Clock gates (``tdec_clock_gate`` on ``sg13g2_slgcp_1``) work at two levels.
+A unit gate stops the clock of each engine, the crossbar, the loader, the
+early-stop unit and the combiner while the scheduler sees no work for them. A
+unit keeps its state with its clock stopped, and its busy output needs no
+clock edge to fall. Below the unit gates, and on the free clocks, register
+gates clock a register only in the cycles in which it loads.
+
+Register gating follows one rule, built into ``tdec_gated_register``:
+
+* A group of four or more flops of one clock domain that load under one
+  enable gets a gate. A smaller group keeps a multiplexer in front of each
+  flop, because a gate takes as much area as two multiplexed bits and its
+  clock pin switches like a flop's.
+* A group wider than eight flops is split evenly into parts of at most eight,
+  each with its own gate and the same enable (an 18-bit buffer row is three
+  parts of six). A gate then drives at most eight clock pins, the kit's
+  fanout limit, and is a leaf driver of the clock tree.
+* A synchronous clear or load that acts while the group's enable is low is
+  part of the gate's enable, so that a gated register still clears on a
+  flush, a new block or a checkpoint.
+* The enable of every gate comes from a register or from a few levels of
+  logic after one, because the gate sees the clock earlier than its flops.
+  Where an enable would be deep (a wide compare or a ready chain), the
+  group keeps its multiplexers.
+* The flops of a gated register hold its value exclusive-or its reset value,
+  so that every flop resets to 0.
+* Synchronizers, reset synchronizers and the banks' capture registers are
+  never gated. The hard-decision bits of the early-stop unit keep their
+  multiplexers, since each bit is written at its own interleaved position
+  (design review, D17).
+
+At synthesis the gates and the flops behind them are, by unit:
+
+================  ==========  ======  ===========  ===========  ======================================
+unit              flops       unit    register     flops behind multiplexed flops and why
+                              gate    gates        a register
+                                                   gate
+================  ==========  ======  ===========  ===========  ======================================
+engines (each)    3,608 to    1       420 to 468   2,676 to     37: the add-compare-select of state
+                  3,920                            2,964        7 and one 1-bit field
+loader            4,203       1       457          3,114        859: enables behind the bank arbiter,
+                                                                the column ready chain and group
+                                                                compares, and narrow fields
+early-stop unit   3,017       1       41           282          2,604: the hard-decision bits (D17)
+                                                                and the output register
+crossbar          1,382       1       113          645          46: division remainders behind a
+                                                                12-bit compare, narrow fields
+combiner          958         1       63           482          312: allocation hazard compares,
+                                                                the checkpoint compare, narrow fields
+combining buffer  289         --      22           155          1
+scheduler         236         --      29           193          17: the half-iteration maximum
+                                                                behind a 10-bit compare
+APB register      581         --      74           516          16: command codes and narrow fields
+file
+pass-through      559         --      72           544          5: the 1-bit full flags
+slices (each)
+================  ==========  ======  ===========  ===========  ======================================
+
+Flops that load in every cycle that their clock runs (pipeline stages,
+recursion inputs, the banks' capture registers, synchronizers) have neither
+a gate nor a multiplexer.
 
 Modes and test
 --------------
@@ -446,10 +501,16 @@ Modes and test
 The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
 ``test_mode`` are 1 and both clocks run at 40 ns. Every flop becomes a scan
 flop after the floorplan, and 16 chains are stitched by placement: fifteen
-core chains of equal length (1,806 or 1,807 flops) and one chain of the APB
+core chains of equal length (1,791 or 1,792 flops) and one chain of the APB
 clock domain (344 flops), so no chain crosses a clock domain, and no chain
-ends on the first stage of a synchronizer. In test mode the clock gates are
-open, the resets come from the ports and every SRAM is disabled.
+ends on the first stage of a synchronizer. In test mode the resets come from
+the ports and every SRAM is disabled.
+
+The test pin (SCE) of every clock gate, unit gates and register gates alike,
+is driven by ``scan_en``. While the chains shift every gate is open, so every
+flop is clocked. In a capture cycle (``scan_en`` 0) each gate follows its
+functional enable, so the enables are tested, and a gate whose enable is low
+holds its flops. In ``func`` ``scan_en`` is 0.
 
 Design limits
 -------------
@@ -469,24 +530,26 @@ analysis lifted, because each of them switches in test.
 Floorplan
 ---------
 
-The outline was fixed at RTL freeze (see RTL freeze below) from the measured
-cell area. Utilization is standard-cell area, flops counted as the scan flops
-they become, over core area less the macro footprints, 63% at the start of
-placement. With 2.816 mm2 of cells and 1.505 mm2 of macros the core is
-3,105.12 by 1,924.02 um and the die, with margins of 20.16 um east and west
-and 22.68 um north and south (20 um rounded up to whole sites and rows),
-3,145.44 by 1,969.38 um (6.195 mm2,
-aspect 1.597, long side east to west), inside the 7 mm2 slot. The flow takes
-these figures as fixed die and core areas from the freeze on.
+The outline is fixed at each RTL freeze (see RTL freeze below) from the
+measured cell area. Utilization is standard-cell area, flops counted as the
+scan flops they become, over core area less the macro footprints, 63% at the
+start of placement. At the freeze of release 1.1, with 2.591 mm2 of cells
+and 1.505 mm2 of macros, the core is 3,014.88 by 1,863.54 um and the die,
+with margins of 20.16 um east and west and 22.68 um north and south (20 um
+rounded up to whole sites and rows), 3,055.20 by 1,908.90 um (5.832 mm2,
+aspect 1.601, long side east to west), inside the 7 mm2 slot. Release 1.0
+had 2.816 mm2 of cells and a die of 3,145.44 by 1,969.38 um (6.195 mm2). The
+flow takes the figures as fixed die and core areas from the freeze on, from
+one place in its settings.
 
 * The eight banks stand in one row along the south edge, rotated so that
   their pin edge is vertical, as four pairs: bank 2e pins east, bank 2e+1 pins
   west, with a 100 um channel inside each pair for the capture and write
   registers and the SRAM-input hold buffers, and 20 um between pairs. The row
-  starts 594 um from the west edge.
+  starts 554 um from the west edge.
 * The two combining SRAMs lie unrotated at the north edge, west end, pins
   facing south.
-* The middle band, 1,047 um high, holds no macro from the west edge to the
+* The middle band, 987 um high, holds no macro from the west edge to the
   east edge.
 * Every macro has a 10 um halo.
 * The soft input and the AXI slave pins are on the west edge and the AXI
@@ -551,3 +614,23 @@ the same element numbering             registers of the RTL, whose reader flatte
                                        unpacked arrays in the opposite order
 =====================================  ============================================
 
+
+Release 1.1 freeze
+~~~~~~~~~~~~~~~~~~
+
+The RTL of release 1.1 is frozen from the commit that declares this
+subsection. Its one change against release 1.0 is register clock gating
+(Clocks and resets), made because every held register of release 1.0 was a
+multiplexer in front of a flop that took a clock edge in every cycle of its
+unit: clock and register power were two thirds of the 178 mW of the
+workload, and the multiplexers put the cell count at 1.5 times the first
+estimate. Function, ports, memories, the schedule and every latency are
+unchanged, and the locked testbench passes unchanged against the model.
+
+At this freeze the synthesized netlist holds 114,601 standard cells, 27,214
+of them flops, 2,743 of them clock gates, and the ten SRAMs, with 2.195 mm2
+of cells (149,648 cells and 2.424 mm2 at release 1.0). Of the flops 17,995
+are behind a register gate and 4,013 have a multiplexer in front, 144 of
+them both (the add-compare-select of state 7 in each engine). At the start of
+placement the cells cover 2.591 mm2, which gives the outline of the Floorplan
+section.
