@@ -2,17 +2,65 @@ Colonial-TDEC integration notes
 ===============================
 
 Colonial-TDEC is placed on the modem die as one hard macro, ``tdec``, of
-3,145.44 by 1,969.38 um in IHP SG13G2. Its 765 signal pins lie on the west,
+3,055.20 by 1,908.90 um in IHP SG13G2. Its 765 signal pins lie on the west,
 east and north edges, its supply pins are the TopMetal1 straps of VDD and
 VSS, and TopMetal2 is left to the chip. What is seen at the ports is given in
 the interface specification. This document gives what the chip, its clock
 tree, power grid and fill, and its test program must provide.
 
-Figures of the layout, of its views and of the project's estimates come from
-the layout of the release commit, built by the flow with the transition limit
-of the specification (section Design limits). Sign-off figures come from the
-whole sign-off run of ``make signoff`` on a clean checkout of the release
-commit (run record Release 1.0: one clean make signoff).
+Figures of the layout and of its views come from the layout of release 1.1
+(commit fb14428), built by the flow with the transition limit of the
+specification (section Design limits). Sign-off figures and those of the
+project's own checks and estimates come from the whole sign-off run of ``make
+signoff`` on a clean checkout of that commit (run record Release 1.1: register
+clock gating).
+
+Changes since release 1.0
+-------------------------
+
+Release 1.1 gates the clock at the register level (specification, sections
+Clocks and resets and Release 1.1 freeze), and the smaller cell area gives a
+smaller outline. Function, ports, the timing budgets at the ports and the
+supply scheme are those of release 1.0. The hand-off SDC of each mode differs
+from that of release 1.0 only in the measured insertion and in comments.
+
+============================  ========================  ========================
+item                          release 1.0               release 1.1
+============================  ========================  ========================
+die                           3,145.44 by 1,969.38 um   3,055.20 by 1,908.90 um
+                              (6.195 mm2)               (5.832 mm2)
+core rows, upper right        (3,125.28, 1,946.70)      (3,035.04, 1,886.22)
+TopMetal1 straps, VDD / VSS   42 / 43                   41 / 42
+clock gates                   8 unit gates              8 unit gates and 2,735
+                                                        register gates
+test pin (SCE) of the gates   ``test_mode``             ``scan_en``
+core chains                   1,806 or 1,807 flops      1,791 or 1,792 flops
+flops in the chains           27,439                    27,214
+insertion, slow corner        1.9633 ns (``clk``),      2.2479 ns (``clk``),
+                              0.5535 ns (``apb_pclk``)  0.6979 ns (``apb_pclk``)
+SPEF capacitance, slow /      1.12 / 0.88               1.087 / 0.854
+fast corner
+============================  ========================  ========================
+
+Every signal pin keeps its edge, layer, shape and place in the order along
+its edge, and each AXI master pin is still level with its slave twin. The
+pins have moved with the outline. Those of the west edge lie 5.88 to 60.48 um
+further south, those of the east edge up to 54.60 um further south, and those
+of the north edge up to 90.24 um further west. The chip must therefore route
+to the positions given below, and its clock tree must take the new insertion.
+
+The test program changes in three ways.
+
+* ``test_mode`` no longer opens the clock gates. It still takes each reset
+  from its port and disables the SRAMs.
+* While ``scan_en`` is 1 every gate is open, so the chains shift as before. In
+  a capture cycle (``scan_en`` at 0) each gate follows its functional enable,
+  so capture patterns must expect a gate whose enable is low to hold its
+  flops. The gates of release 1.0 were open throughout test mode, so its
+  patterns expect every flop to be clocked in capture.
+* The chains are shorter and were stitched again by placement, so the
+  patterns must be generated again from the release 1.1 netlist and chain
+  report.
 
 Outline and pins
 ----------------
@@ -20,13 +68,13 @@ Outline and pins
 ===============  ===========================================================
 item             value
 ===============  ===========================================================
-die              3,145.44 by 1,969.38 um (6.195 mm2), long side east to west
+die              3,055.20 by 1,908.90 um (5.832 mm2), long side east to west
 origin           lower-left corner of the die, (0, 0)
 LEF              ``MACRO tdec``, ``CLASS BLOCK``, ``FOREIGN tdec 0 0``,
-                 ``SIZE 3145.44 BY 1969.38``
-DEF              ``DIEAREA ( 0 0 ) ( 3145440 1969380 )``, 1,000 units per um
-GDS              top cell ``tdec``, bounding box (0, 0) to (3,145.44, 1,969.38)
-core rows        (20.16, 22.68) to (3,125.28, 1,946.70)
+                 ``SIZE 3055.2 BY 1908.9``
+DEF              ``DIEAREA ( 0 0 ) ( 3055200 1908900 )``, 1,000 units per um
+GDS              top cell ``tdec``, bounding box (0, 0) to (3,055.20, 1,908.90)
+core rows        (20.16, 22.68) to (3,035.04, 1,886.22)
 orientation      R0 (north up), as delivered
 ===============  ===========================================================
 
@@ -42,30 +90,31 @@ wide: on Metal3 at the west and east edges and on Metal4 at the north edge.
 The south edge has no pin. Positions below are pin centres along the edge
 (y on the west and east edges, x on the north edge), read from the abstract
 ``build/views/tdec.lef``. Each AXI master pin lies level with its slave twin.
-Neighbouring pins are 2.94 um apart on the west and east edges (2.52 um at the
-least) and 11.04 um apart on the north edge.
+Neighbouring pins are 2.52 or 2.94 um apart on the west and east edges, and
+10.08 or 10.56 um apart on the north edge, with two gaps of 20.64 um among the
+APB pins.
 
 ================  =============================  =====  ======  ===========  ======================
 interface         ports                          edge   layer   pins         centres (um)
                                                                 (in / out)
 ================  =============================  =====  ======  ===========  ======================
-soft input        ``s_soft_*``                   west   Metal3  33 / 1       y 1,640.52 to 1,735.44
-AXI slave         ``s_axi_*``                    west   Metal3  200 / 82     y 829.08 to 1,637.58
-AXI master        ``m_axi_*``                    east   Metal3  82 / 200     y 829.08 to 1,637.58
-decoded stream    ``m_dec_*``                    east   Metal3  1 / 34       y 728.28 to 826.14
-APB               ``apb_*`` but clock and reset  north  Metal4  54 / 34      x 1,629.12 to 2,616.96
-clocks            ``clk``, ``apb_pclk``          north  Metal4  2 / 0        x 2,628.00 to 2,639.04
-resets            ``rst_n``, ``axi_aresetn``,    north  Metal4  3 / 0        x 2,650.08 to 2,672.64
+soft input        ``s_soft_*``                   west   Metal3  33 / 1       y 1,585.50 to 1,674.96
+AXI slave         ``s_axi_*``                    west   Metal3  200 / 82     y 822.78 to 1,582.98
+AXI master        ``m_axi_*``                    east   Metal3  82 / 200     y 822.78 to 1,582.98
+decoded stream    ``m_dec_*``                    east   Metal3  1 / 34       y 728.28 to 820.26
+APB               ``apb_*`` but clock and reset  north  Metal4  54 / 34      x 1,629.12 to 2,556.48
+clocks            ``clk``, ``apb_pclk``          north  Metal4  2 / 0        x 2,567.04 to 2,577.60
+resets            ``rst_n``, ``axi_aresetn``,    north  Metal4  3 / 0        x 2,587.68 to 2,608.80
                   ``apb_presetn``
-test controls     ``scan_en``, ``test_mode``     north  Metal4  2 / 0        x 2,683.68 to 2,694.72
-stop and status   ``stop_req``, ``status_*``     north  Metal4  0 / 5        x 2,705.76 to 2,749.92
-scan chains       ``scan_in[15:0]``,             north  Metal4  16 / 16      x 2,761.44 to 3,105.12
+test controls     ``scan_en``, ``test_mode``     north  Metal4  2 / 0        x 2,618.88 to 2,629.44
+stop and status   ``stop_req``, ``status_*``     north  Metal4  0 / 5        x 2,640.00 to 2,681.76
+scan chains       ``scan_in[15:0]``,             north  Metal4  16 / 16      x 2,691.84 to 3,014.88
                   ``scan_out[15:0]``
 ================  =============================  =====  ======  ===========  ======================
 
 The west edge holds 316 pins, the east edge 317 and the north edge 132. On the
 north edge ``scan_in[0]`` to ``scan_in[15]`` come first from west to east,
-then ``scan_out[0]`` to ``scan_out[15]`` from x 2,938.56 um.
+then ``scan_out[0]`` to ``scan_out[15]`` from x 2,858.88 um.
 
 The inputs were timed with an ``sg13g2_buf_4`` driving each of them and the
 outputs with a load of 15 fF. The timing models allow at most 0.6 ns of transition at
@@ -100,8 +149,8 @@ figures.
 ======================  ==========  ==========
 corner                  clk         apb_pclk
 ======================  ==========  ==========
-slow (1.08 V, 125 C)    1.9633 ns   0.5535 ns
-fast (1.32 V, -40 C)    0.9308 ns   0.2628 ns
+slow (1.08 V, 125 C)    2.2479 ns   0.6979 ns
+fast (1.32 V, -40 C)    1.0130 ns   0.3014 ns
 ======================  ==========  ==========
 
 Port budgets count from the mean arrival of the clock at the registers, not
@@ -112,8 +161,8 @@ register, whose clock edge is taken at the same instant. The hand-off SDC
 states the same budgets against the clock port, so there each input delay is
 the budget plus the insertion and each output delay the budget less the
 insertion. For the soft input at the slow corner, for example, the input
-delay is 3.5 + 1.9633 = 5.4633 ns and the output delay of ``s_soft_tready``
-3.5 - 1.9633 = 1.5367 ns. The variable ``tdec_corner`` (``slow`` by default,
+delay is 3.5 + 2.2479 = 5.7479 ns and the output delay of ``s_soft_tready``
+3.5 - 2.2479 = 1.2521 ns. The variable ``tdec_corner`` (``slow`` by default,
 or ``fast``) chooses the corner when the file is read.
 
 ======================================  ========  ========  ========
@@ -148,10 +197,10 @@ covers this spread, and sign-off's clocks check holds it within 0.5 ns for
 clock       corner  port registers   arrival             mean of all
                                                          registers
 ==========  ======  ===============  ==================  ===============
-clk         slow    1,344            1.950 to 2.022 ns   1.987 ns
-clk         fast    1,344            1.024 to 1.089 ns   1.053 ns
-apb_pclk    slow    197              0.538 to 0.550 ns   0.546 ns
-apb_pclk    fast    197              0.271 to 0.279 ns   0.275 ns
+clk         slow    1,048            2.251 to 2.348 ns   2.304 ns
+clk         fast    1,048            1.091 to 1.188 ns   1.144 ns
+apb_pclk    slow    142              0.678 to 0.728 ns   0.712 ns
+apb_pclk    fast    142              0.300 to 0.323 ns   0.313 ns
 ==========  ======  ===============  ==================  ===============
 
 Through the ports, the block meets its budgets with the following worst
@@ -235,7 +284,7 @@ Supply
 ------
 
 The supply pins are vertical TopMetal1 straps, 4.0 um wide, that run the full
-height of the die from y = 0 to y = 1,969.38 um. The two rails alternate, each
+height of the die from y = 0 to y = 1,908.90 um. The two rails alternate, each
 at a pitch of 72.96 um, so a VDD strap lies 36.48 um east of each VSS strap.
 Strap k of a rail has its centre at the first centre plus 72.96 k um. The
 abstract lists each strap as a rectangle of its pin, and
@@ -244,15 +293,15 @@ abstract lists each strap as a rectangle of its pin, and
 =====  ======  ============  =============  ========  ========
 rail   straps  first centre  last centre    pitch     width
 =====  ======  ============  =============  ========  ========
-VSS    43      x 38.40 um    x 3,102.72 um  72.96 um  4.0 um
-VDD    42      x 74.88 um    x 3,066.24 um  72.96 um  4.0 um
+VSS    42      x 38.40 um    x 3,029.76 um  72.96 um  4.0 um
+VDD    41      x 74.88 um    x 2,993.28 um  72.96 um  4.0 um
 =====  ======  ============  =============  ========  ========
 
 The chip feeds the block from its TopMetal2 straps where they cross the
 block's TopMetal1 straps. It must feed every strap of both rails at least at
 both ends, at the north and south edges of the die, as the specification
-(section Power grid) requires. The static drop was judged with these feed
-points only, 1 um inside the die edge (84 points on VDD and 86 on VSS). Each
+(section Power grid) requires. The static drop is judged with these feed
+points only, 1 um inside the die edge (82 points on VDD and 84 on VSS). Each
 further crossing lowers the drop.
 
 The current per rail is the functional power at the typical corner divided by
@@ -297,7 +346,7 @@ Metal3      the whole die, except a strip 1.32 um deep along the west and
 Metal4      the whole die, except a strip 1.32 um deep along the north edge,
             where the obstruction stops 0.6 um short of each pin
 Metal5      the whole die
-TopMetal1   the whole die, except the 85 straps and 1.64 um on either side
+TopMetal1   the whole die, except the 83 straps and 1.64 um on either side
             of each
 TopMetal2   none
 ==========  ==============================================================
@@ -313,9 +362,10 @@ Test
 ==================  ====================================================
 port                use in test
 ==================  ====================================================
-``test_mode``       1 throughout test: the clock gates are open, each
-                    reset comes from its port and the SRAMs are disabled
-``scan_en``         1 while the chains shift, 0 for capture
+``test_mode``       1 throughout test: each reset comes from its port and
+                    the SRAMs are disabled
+``scan_en``         1 while the chains shift, which opens every clock gate,
+                    and 0 for capture
 ``scan_in[i]``      input of chain i (0 to 15)
 ``scan_out[i]``     output of chain i
 ==================  ====================================================
@@ -328,17 +378,24 @@ synchronizer.
 ========================================  ==========  ===============
 chains                                    clock       flops in each
 ========================================  ==========  ===============
-0, 2, 3, 5, 6, 8, 9, 11, 12, 14           clk         1,806
-1, 4, 7, 10, 13                           clk         1,807
+0, 2, 3, 5, 6, 8, 9, 11, 12, 14           clk         1,791
+1, 4, 7, 10, 13                           clk         1,792
 15                                        apb_pclk    344
 ========================================  ==========  ===============
 
-The chains hold 27,439 flops. In mode ``shift``, ``scan_en`` and
+The chains hold 27,214 flops. In mode ``shift``, ``scan_en`` and
 ``test_mode`` are 1, the three resets are held high, and both clocks run at
-40 ns (25 MHz). Filling the longest chain takes 1,807 cycles, 72.3 us. The
+40 ns (25 MHz). Filling the longest chain takes 1,792 cycles, 71.7 us. The
 bench of ``make shift-power`` shifted random data through all 16 chains of
 the final netlist of the release layout and checked each bit leaving a
 chain, with no wrong bit. ``make scan-flush`` runs the same check alone.
+
+The test pin (SCE) of every clock gate, the 8 unit gates and the 2,735
+register gates alike, is driven by ``scan_en``, so every gate is open while
+the chains shift. In a capture cycle each gate follows its functional enable,
+so a gate whose enable is low holds its flops and one whose enable is high
+loads them. ``make scan-capture`` checks both cases with one capture pulse
+after a shift on the final netlist.
 
 The SRAM arrays are not reached by scan. Their enables are held low in test
 mode and their BIST inputs are tied inactive inside the block, so the chip's
@@ -438,16 +495,16 @@ are built only.
 =============================  ===================  ============  =========  ==================
 file                           view                 bytes         committed  built by
 =============================  ===================  ============  =========  ==================
-``tdec.gds``                   layout               202,248,870   no         ``make gds``,
+``tdec.gds``                   layout               171,949,680   no         ``make gds``,
                                                                              ``make views``
-``tdec.lef``                   abstract             360,926       yes        ``make views``
-``tdec_slow_1p08V_125C.lib``   timing, slow corner  2,138,036     yes        ``make views``
-``tdec_fast_1p32V_m40C.lib``   timing, fast corner  2,156,791     yes        ``make views``
-``tdec.v``                     netlist              36,181,427    no         ``make views``
-``tdec_slow_1p08V_125C.spef``  parasitics, slow     281,257,159   no         ``make views``
-``tdec_fast_1p32V_m40C.spef``  parasitics, fast     281,257,159   no         ``make views``
-``tdec_func.sdc``              constraints, func    7,600         no         ``make views``
-``tdec_shift.sdc``             constraints, shift   5,102         no         ``make views``
+``tdec.lef``                   abstract             393,051       yes        ``make views``
+``tdec_slow_1p08V_125C.lib``   timing, slow corner  2,163,637     yes        ``make views``
+``tdec_fast_1p32V_m40C.lib``   timing, fast corner  2,172,970     yes        ``make views``
+``tdec.v``                     netlist              31,615,684    no         ``make views``
+``tdec_slow_1p08V_125C.spef``  parasitics, slow     233,972,665   no         ``make views``
+``tdec_fast_1p32V_m40C.spef``  parasitics, fast     233,972,665   no         ``make views``
+``tdec_func.sdc``              constraints, func    7,632         no         ``make views``
+``tdec_shift.sdc``             constraints, shift   5,109         no         ``make views``
 =============================  ===================  ============  =========  ==================
 
 * The GDS is a copy of ``build/flow/final.gds``, which ``make gds`` streams
@@ -462,8 +519,10 @@ file                           view                 bytes         committed  bui
 * The netlist is the final netlist without supply pins
   (``checks/write_netlist.tcl``).
 * Each corner's SPEF is the flow's final extraction at that corner, with the
-  kit's resistances and the capacitance scaled by 1.12 at the slow corner and
-  0.88 at the fast one, as sign-off scales its extraction.
+  kit's resistances and the capacitance scaled by 1.087 at the slow corner and
+  0.854 at the fast one (its ``*C_UNIT`` line). These are sign-off's factors
+  of 1.12 and 0.88 divided by 1.03, because on the same wires the flow's
+  extraction reads about 2.6% more capacitance than sign-off's.
 * Each mode's SDC is the project's constraints read on the final database,
   with the measured insertion in place of the mean-arrival helper and the
   port sets written out by name (``flow/views/handoff_sdc.tcl``).
@@ -523,10 +582,10 @@ The following are outside the sign-off of the block, or are estimates.
   the capacitance scaled by 1.12 and 0.88.
 * Sign-off's equivalence checks compare the netlists with ``scan_en`` at 0
   and leave the scan outputs out. The scan shift is covered by the project's
-  scan simulation through all 16 chains (``make scan-flush``). In the release's
-  sign-off run one register of the final netlist
-  (``u_es.u_crc.remainder[6]``) was compared with the RTL over random runs
-  only, with no difference.
+  scan simulation through all 16 chains (``make scan-flush``), and the clock
+  gates in capture by ``make scan-capture``. In the release's sign-off run
+  one register of the final netlist (``u_es.u_crc.remainder[6]``) was
+  compared with the RTL over random runs only, with no difference.
 * Sign-off's crossing check searches mode ``func`` only and checks the
   structure of each crossing. The stability of the held data is left to the
   bench.

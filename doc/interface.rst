@@ -24,9 +24,9 @@ apb_pclk        in         1      APB clock, 40 MHz, asynchronous to clk
 rst_n           in         1      core reset, active low, asynchronous assert
 axi_aresetn     in         1      pass-through reset, active low
 apb_presetn     in         1      APB reset, active low
-scan_en         in         1      scan shift enable
-test_mode       in         1      test mode: clock gates open, resets from the
-                                  ports, SRAMs disabled
+scan_en         in         1      scan shift enable, opens every clock gate
+test_mode       in         1      test mode: resets from the ports, SRAMs
+                                  disabled
 scan_in         in         16     scan chain inputs
 scan_out        out        16     scan chain outputs
 ==============  =========  =====  ============================================
