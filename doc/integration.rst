@@ -411,14 +411,14 @@ points of the sign-off drop check.
 =====================  ==============================
 figure                 shift at 25 MHz (estimate)
 =====================  ==============================
-total power            68.73 mW
-clock network          9.14 mW
-registers              39.94 mW
-combinational          18.77 mW
-SRAMs (macros)         0.88 mW
-energy a shift cycle   2.75 nJ
-static drop, VDD       2.48 mV, 0.207%
-static drop, VSS       2.28 mV, 0.190%
+total power            69.10 mW
+clock network          15.42 mW
+registers              38.65 mW
+combinational          14.16 mW
+SRAMs (macros)         0.86 mW
+energy a shift cycle   2.76 nJ
+static drop, VDD       2.57 mV, 0.214%
+static drop, VSS       2.36 mV, 0.197%
 =====================  ==============================
 
 The estimate leaves out the following.
@@ -458,21 +458,22 @@ rules, and reports the figures without judging them
 ==========  =======  ===============  ===============  ======================
 layer       die      global rule      windows          windows below 25%
 ==========  =======  ===============  ===============  ======================
-Metal1      32.27%   35 to 60%        31.2 to 33.6%    0 of 28
-Metal2      17.23%   35 to 60%        9.7 to 32.0%     23 of 28
-Metal3      21.60%   35 to 60%        13.7 to 36.3%    20 of 28
-Metal4      18.49%   35 to 60%        6.2 to 37.6%     22 of 28
-Metal5      14.30%   35 to 60%        7.5 to 23.3%     28 of 28
-TopMetal1   10.81%   25 to 70%        not ruled
+Metal1      32.50%   35 to 60%        31.9 to 34.1%    0 of 28
+Metal2      17.39%   35 to 60%        9.4 to 31.7%     23 of 28
+Metal3      21.90%   35 to 60%        14.5 to 35.8%    21 of 28
+Metal4      18.72%   35 to 60%        7.0 to 37.3%     22 of 28
+Metal5      13.43%   35 to 60%        6.8 to 21.9%     28 of 28
+TopMetal1   10.87%   25 to 70%        not ruled
 TopMetal2   0%       25 to 70%        not ruled
 ==========  =======  ===============  ===============  ======================
 
 The global rules are M1.j and M1.k, M2.j to M5.k, TM1.c and TM1.d, and TM2.c
 and TM2.d. The windowed rules M1Fil to M5Fil ask for 25% to 75% in each
 window. Each layer is below its global minimum, and no layer comes near a
-maximum. The least dense windows are (1,600, 1,169) to (2,400, 1,969) um on
-Metal2 (9.7%), Metal3 (13.7%) and Metal4 (6.2%), in the north strip, and
-(2,345, 0) to (3,145, 800) um on Metal5 (7.5%), at the south-east corner.
+maximum. The least dense windows are (2,255, 1,109) to (3,055, 1,909) um on
+Metal2 (9.4%), at the north-east corner, (0, 800) to (800, 1,600) um on
+Metal3 (14.5%), (800, 800) to (1,600, 1,600) um on Metal4 (7.0%), and
+(400, 0) to (1,200, 800) um on Metal5 (6.8%), among the banks.
 
 The chip's fill must therefore add metal on all layers over the whole block,
 running on the merged GDS so that it sees the block's shapes, and its
