@@ -114,3 +114,29 @@ Left out
 
 In the release's ``make signoff`` the shift simulation took 31.1 s and the
 power and grid run 8.0 s, as part of the project's own checks.
+
+Release 1.1
+-----------
+
+``make shift-power`` on the release 1.1 layout (the build of fb14428, with
+the feed points of that layout written by ``flow/power_sources.py``), with the
+method above unchanged. Every clock gate is open while ``scan_en`` is 1, so
+the clock network now includes the 2,735 register gates and their outputs.
+
+=====================  =============  =============
+figure                 release 1.0    release 1.1
+=====================  =============  =============
+total power            68.73 mW       69.10 mW
+clock network          9.14 mW        15.42 mW
+registers              39.94 mW       38.65 mW
+combinational          18.77 mW       14.16 mW
+SRAMs (macros)         0.88 mW        0.86 mW
+static drop, VDD       0.207%         0.214%
+static drop, VSS       0.190%         0.197%
+feed points            84 / 86        82 / 84
+=====================  =============  =============
+
+The removed hold multiplexers lower the combinational power, and the gates,
+clocked in every shift cycle, raise the clock network's. A first run with
+the feed points of the release 1.0 outline gave 0.215% and 0.198%; the
+figures above use the new outline's points.
