@@ -12,8 +12,9 @@ Figures of the layout and of its views come from the layout of release 1.1
 (commit fb14428), built by the flow with the transition limit of the
 specification (section Design limits). Sign-off figures and those of the
 project's own checks and estimates come from the whole sign-off run of ``make
-signoff`` on a clean checkout of that commit (run record Release 1.1: register
-clock gating).
+signoff`` on a clean checkout of ca33a1e, which adds the committed views to
+that commit (run record Release 1.1: register clock gating). The run rebuilt
+the final DEF and the views of that layout unchanged.
 
 Changes since release 1.0
 -------------------------
@@ -40,6 +41,7 @@ insertion, slow corner        1.9633 ns (``clk``),      2.2479 ns (``clk``),
                               0.5535 ns (``apb_pclk``)  0.6979 ns (``apb_pclk``)
 SPEF capacitance, slow /      1.12 / 0.88               1.087 / 0.854
 fast corner
+functional power, typical     177.96 mW                 140.23 mW
 ============================  ========================  ========================
 
 Every signal pin keeps its edge, layer, shape and place in the order along
@@ -211,19 +213,20 @@ functional hand-off SDC (``make check-views``,
 ======  ============  ========  ======================
 corner  check         slack     port
 ======  ============  ========  ======================
-slow    input setup   0.984 ns  ``s_axi_rready``
-slow    input hold    0.493 ns  ``apb_pwdata[2]``
-slow    output setup  1.442 ns  ``s_axi_rdata[51]``
-slow    output hold   0.386 ns  ``apb_prdata[3]``
-fast    input setup   2.333 ns  ``s_axi_rready``
-fast    input hold    0.144 ns  ``scan_in[12]``
-fast    output setup  2.582 ns  ``s_axi_rdata[51]``
-fast    output hold   0.125 ns  ``apb_prdata[3]``
+slow    input setup   1.152 ns  ``s_axi_arqos[0]``
+slow    input hold    0.351 ns  ``apb_pwdata[0]``
+slow    output setup  1.190 ns  ``s_axi_rdata[15]``
+slow    output hold   0.377 ns  ``apb_prdata[30]``
+fast    input setup   2.421 ns  ``s_axi_rready``
+fast    input hold    0.106 ns  ``apb_pwdata[1]``
+fast    output setup  2.487 ns  ``s_axi_rdata[15]``
+fast    output hold   0.129 ns  ``apb_prdata[30]``
 ======  ============  ========  ======================
 
 These readings use the flow's extraction. The whole sign-off run gave the
-worst setup slack of both modes and all corners as +0.600 ns (functional
-mode, slow corner) and the worst hold slack as +0.077 ns (fast corner).
+worst setup slack of both modes and all corners as +0.534 ns (functional
+mode, slow corner) and the worst hold slack as +0.043 ns (functional mode,
+fast corner).
 
 Resets
 ------
@@ -262,8 +265,8 @@ bound its delay to the synchronizer to 7.8 ns (``set_max_delay 7.8
 and the hand-off SDC keeps both lines. The timing models carry the bound as a
 setup arc of the reset against its own clock (``rst_n`` and ``axi_aresetn``
 against ``clk``, ``apb_presetn`` against ``apb_pclk``). At the slow corner the
-block reading of ``make check-views`` leaves 5.60 ns of the bound on
-``rst_n``, 7.10 ns on ``axi_aresetn`` and 7.21 ns on ``apb_presetn``.
+block reading of ``make check-views`` leaves 6.06 ns of the bound on
+``rst_n``, 7.08 ns on ``axi_aresetn`` and 7.28 ns on ``apb_presetn``.
 
 The chip must provide the following.
 
@@ -310,15 +313,16 @@ the supply of 1.20 V. The Liberty models of the block carry no power data.
 ==============================  ===================  ===========================
 figure                          functional, 128 MHz  scan shift, 25 MHz
 ==============================  ===================  ===========================
-power, typical corner           177.96 mW            68.73 mW (estimate)
-current per rail                148.3 mA             57.3 mA (estimate)
-mean current a strap, VDD/VSS   3.5/3.4 mA           1.4/1.3 mA (estimate)
-static drop, VDD                5.17 mV, 0.43%       2.48 mV, 0.207% (estimate)
-static drop, VSS                4.82 mV, 0.40%       2.28 mV, 0.190% (estimate)
+power, typical corner           140.23 mW            69.10 mW (estimate)
+current per rail                116.9 mA             57.6 mA (estimate)
+mean current a strap, VDD/VSS   2.9/2.8 mA           1.4/1.4 mA (estimate)
+static drop, VDD                4.74 mV, 0.395%      2.57 mV, 0.214% (estimate)
+static drop, VSS                4.54 mV, 0.378%      2.36 mV, 0.197% (estimate)
 ==============================  ===================  ===========================
 
-The functional figures come from the power and ir checks of the release's
-sign-off run, on the bench's sustained workload. The shift figures come from
+The functional figures come from the power and ir checks of the whole
+sign-off run of release 1.1 (run record Release 1.1: register clock gating),
+on the bench's sustained workload. The shift figures come from
 ``make shift-power`` on the layout of the release commit (see Test).
 
 The drop limit is 3% of the supply on each rail (36 mV at 1.20 V). The
@@ -385,10 +389,12 @@ chains                                    clock       flops in each
 
 The chains hold 27,214 flops. In mode ``shift``, ``scan_en`` and
 ``test_mode`` are 1, the three resets are held high, and both clocks run at
-40 ns (25 MHz). Filling the longest chain takes 1,792 cycles, 71.7 us. The
-bench of ``make shift-power`` shifted random data through all 16 chains of
-the final netlist of the release layout and checked each bit leaving a
-chain, with no wrong bit. ``make scan-flush`` runs the same check alone.
+40 ns (25 MHz). Filling the longest chain takes 1,792 cycles, 71.7 us. In
+the sign-off run of release 1.1, ``make scan-flush`` shifted random data
+through all 16 chains of the final netlist and checked each bit leaving a
+chain (1,809 or 1,810 bits of each core chain and 3,257 of chain 15), with no
+wrong bit. The bench of ``make shift-power`` makes the same check while it
+records the shift activity.
 
 The test pin (SCE) of every clock gate, the 8 unit gates and the 2,735
 register gates alike, is driven by ``scan_en``, so every gate is open while
@@ -438,7 +444,7 @@ The estimate leaves out the following.
 The test program must keep the shift clock at or below 25 MHz, the frequency
 that mode ``shift`` times, and may shift all 16 chains at once. At 25 MHz the
 shift drop is below a tenth of the specification's 3% per rail, and the
-shift power is below the functional power of 178 mW. Power grows
+shift power is below the functional power of 140 mW. Power grows
 in proportion to the shift clock. Capture (``scan_en`` at 0, ``test_mode`` at
 1) is not a mode of the constraints. Its paths are the functional ones, timed
 at 7.8125 ns in mode ``func``, and the resets from the ports are timed in mode
@@ -535,20 +541,20 @@ SPEF and the same SDC. It then compares the setup and hold slack through each
 of the 365 timed inputs and 372 outputs at both corners, and fails where the
 two differ by more than 0.05 ns on an input or 0.02 ns on an output
 (``VIEWS_INPUT_TOLERANCE``, ``VIEWS_OUTPUT_TOLERANCE`` in ``flow/config.mk``).
-On the layout of the release commit it passed
+In the sign-off run of release 1.1 it passed
 (``build/checks/views/check.log``).
 
 ======  ============  ========  ========  =====================================
 corner  ports         top       block     largest difference
 ======  ============  ========  ========  =====================================
-slow    input setup   0.9838    0.9840    -0.0170 ns at ``scan_in[7]``
-slow    input hold    0.4926    0.4929    +0.0127 ns at ``scan_in[7]``
-slow    output setup  1.4383    1.4418    -0.0048 ns at ``scan_out[0]``
-slow    output hold   0.3879    0.3861    -0.0030 ns at ``scan_out[3]``
-fast    input setup   2.3331    2.3332    -0.0129 ns at ``scan_in[7]``
-fast    input hold    0.1486    0.1437    +0.0105 ns at ``scan_in[7]``
-fast    output setup  2.5802    2.5821    -0.0021 ns at ``s_axi_rdata[24]``
-fast    output hold   0.1256    0.1245    +0.0013 ns at ``scan_out[12]``
+slow    input setup   1.1547    1.1521    -0.0226 ns at ``s_axi_bready``
+slow    input hold    0.3473    0.3505    +0.0212 ns at ``s_axi_bready``
+slow    output setup  1.1853    1.1900    -0.0099 ns at ``scan_out[2]``
+slow    output hold   0.3812    0.3774    +0.0039 ns at ``apb_prdata[11]``
+fast    input setup   2.4192    2.4211    -0.0140 ns at ``s_soft_tdata[0]``
+fast    input hold    0.1032    0.1056    +0.0128 ns at ``s_axi_bready``
+fast    output setup  2.4844    2.4872    -0.0034 ns at ``m_axi_arvalid``
+fast    output hold   0.1311    0.1287    +0.0024 ns at ``apb_prdata[25]``
 ======  ============  ========  ========  =====================================
 
 The top and block columns are the worst slack in ns. The resets are printed
@@ -584,9 +590,12 @@ The following are outside the sign-off of the block, or are estimates.
 * Sign-off's equivalence checks compare the netlists with ``scan_en`` at 0
   and leave the scan outputs out. The scan shift is covered by the project's
   scan simulation through all 16 chains (``make scan-flush``), and the clock
-  gates in capture by ``make scan-capture``. In the release's sign-off run
-  one register of the final netlist (``u_es.u_crc.remainder[6]``) was
-  compared with the RTL over random runs only, with no difference.
+  gates in capture by ``make scan-capture``. In the sign-off run of release
+  1.1 the next state of one flop of the final netlist, bit 6 of the CRC
+  remainder (``u_es.u_crc.reg_remainder.gated.part[0].bits[6]``), was not
+  proved. It was compared with the RTL in 64 random runs of 20,000 cycles
+  only, with no difference. The next states of the other 27,213 registers
+  were proved.
 * Sign-off's crossing check searches mode ``func`` only and checks the
   structure of each crossing. The stability of the held data is left to the
   bench.
@@ -596,8 +605,8 @@ The following are outside the sign-off of the block, or are estimates.
   read by the top of ``make check-views`` and compared with a rebuild, but no
   route was made to its pins and it was not compared with the GDS.
 * The views' parasitics are the flow's extraction, not sign-off's own. On the
-  layout of the release the flow's routed slack lay within 9 ps of sign-off's
-  at both corners and in both modes (run record Release 1.0: one clean make
-  signoff).
+  layout of release 1.1 the flow's routed slack lay within 12 ps of
+  sign-off's at both corners and in both modes, and no reading of the flow
+  was above sign-off's (run record Release 1.1: register clock gating).
 * The views cover the slow and fast corners. Sign-off also times the typical
   corner, for which no view is delivered.
