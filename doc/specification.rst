@@ -422,16 +422,16 @@ request still high then is answered as aborted.
 
 Every synchronizer is a ``tdec_sync`` of two stages:
 
-==============================  ==================================  ================
-instance (in ``u_apb``)         source                              crossing
-==============================  ==================================  ================
-``u_slave.u_sync_cmd_ack``      ``u_core_side.cmd_ack``             clk to apb_pclk
-``u_slave.u_sync_core_ready``   ``u_core_side.core_ready``          clk to apb_pclk
-``u_slave.u_sync_status_req``   ``u_core_side.status_req``          clk to apb_pclk
-``u_core_side.u_sync_cmd_req``  ``u_slave.cmd_req``                 apb_pclk to clk
-``u_core_side.u_sync_bus_ready`` ``u_slave.settle[1]``              apb_pclk to clk
-``u_core_side.u_sync_status_ack`` ``u_slave.status_ack``            apb_pclk to clk
-==============================  ==================================  ================
+==================================  ==================================  ================
+instance (in                        ``u_apb``)                          source
+==================================  ==================================  ================
+``u_slave.u_sync_cmd_ack``          ``u_core_side.cmd_ack``             clk to apb_pclk
+``u_slave.u_sync_core_ready``       ``u_core_side.core_ready``          clk to apb_pclk
+``u_slave.u_sync_status_req``       ``u_core_side.status_req``          clk to apb_pclk
+``u_core_side.u_sync_cmd_req``      ``u_slave.cmd_req``                 apb_pclk to clk
+``u_core_side.u_sync_bus_ready``    ``u_slave.settle[1]``               apb_pclk to clk
+``u_core_side.u_sync_status_ack``   ``u_slave.status_ack``              apb_pclk to clk
+==================================  ==================================  ================
 
 Clock gates (``tdec_clock_gate`` on ``sg13g2_slgcp_1``) work at two levels.
 A unit gate stops the clock of each engine, the crossbar, the loader, the
@@ -467,8 +467,9 @@ Register gating follows one rule, built into ``tdec_gated_register``:
 At synthesis the gates and the flops behind them are, by unit:
 
 ================  ==========  ======  ===========  ===========  ======================================
-unit              flops       unit    register     flops behind multiplexed flops and why
-                              gate    gates        a register
+unit              flops       unit    register     flops        multiplexed flops and why
+                              gate    gates        behind a
+                                                   register
                                                    gate
 ================  ==========  ======  ===========  ===========  ======================================
 engines (each)    3,608 to    1       420 to 468   2,676 to     37: the add-compare-select of state

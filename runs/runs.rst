@@ -40,6 +40,16 @@ release-1.0.1         473b304  sign-off    +0.600  0.000  +0.077  0         0   
 register-enables      dd3bd0d  synthesis   --      --     --      --        --   15,448 flops in
                                netlist                                           groups of 4+,
                                                                                  153 mW (estimate)
+release-1.1, first    bb2c1c7  sign-off    +0.534  0.000  +0.042  0         0    140.3 mW; flow
+layout                         slack                                             29 ps under
+                                                                                 sign-off
+release-1.1,          fb14428  sign-off    +0.534  0.000  +0.043  0         0    flow within
+extraction                     slack                                             12 ps of sign-off
+release-1.1, killed   ca33a1e  sign-off    --      --     --      --        --   out of memory
+                                                                                 beside CI, no
+                                                                                 verdict
+release-1.1           ca33a1e  sign-off    +0.534  0.000  +0.043  0         0    140.23 mW, die
+                                                                                 5.832 mm2
 ====================  =======  ==========  ======  =====  ======  ========  ===  ==============
 
 The synthesis slack is the synthesis tool's own estimate of the layout. The

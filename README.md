@@ -16,114 +16,143 @@ signal and supply wires left out.
 
 ## Targets and results
 
-Figures come from `make signoff` run once from a clean checkout of the
-release commit dd3bd0d (`runs/release-1.0.rst`), except where the last
-column says otherwise.
+Release 1.1 figures come from `make signoff` run once from a clean checkout of
+ca33a1e (`runs/release-1.1.rst`), release 1.0 figures from the same on
+dd3bd0d (`runs/release-1.0.rst`), except where the last column says otherwise.
 
-| target | specification | measured | from |
-| --- | --- | --- | --- |
-| core clock, setup | slack >= 0 at 7.8125 ns | +0.600 ns (functional mode, slow corner) | sign-off slack check, both modes, every corner |
-| hold | slack >= 0 | +0.077 ns (fast corner) | sign-off slack check, both modes, every corner |
-| transition | <= 0.6 ns (specification, Design limits) | met at every pin, every corner | sign-off electrical check |
-| half-iteration at K = 2,560 | <= 720 cycles | 699 cycles | sign-off goals (bench FIGURE) |
-| pass-through latency | exactly 2 cycles | 2 (least and most over every transfer) | sign-off goals (bench FIGUREs) |
-| die aspect ratio | 1.55 to 1.65 | 1.597 | sign-off goals |
-| die area | <= 6.195 mm2 (outline fixed at the freeze), within the 7 mm2 slot | 6.195 mm2 (3,145.44 x 1,969.38 um) | sign-off goals |
-| utilization at the start of placement | 63% | 63.10% | layout check |
-| cells | about 100,000 planned, 200,000 as ceiling | 149,648 standard cells and 10 SRAMs after synthesis | sign-off size check |
-| fanout of engine, loader and crossbar flops | <= 32 sink pins | 29, routed database | `make check-fanout` |
-| signal layers | Metal1 to Metal5 | Metal2 to Metal5, Metal1 pin access | sign-off routing check |
-| router DRC, antennas | none | 0, 0 | sign-off routing and antenna checks |
-| static IR drop | 3% per rail | 0.43% VDD, 0.40% VSS, fed at the strap ends only | sign-off ir check |
-| power on the workload | no limit | 178.0 mW (typical corner, 128 MHz) | sign-off power check |
-| power in scan shift | no limit | 68.7 mW, drop 0.21% VDD and 0.19% VSS (estimate) | `make shift-power` |
-| DRC of the GDS | clean, no waiver | 0 (862 rules, the extra rules included) | sign-off drc check |
-| LVS of the GDS | clean | 11 of 11 items | sign-off lvs check |
-| coverage | 90% of lines and branches | 98.6% and 97.3% | sign-off coverage check |
-| mutants | 85% of 30, 70% of 20 | 90% and 90% | sign-off mutant check |
-| equivalence of the last netlist to the RTL | proved | proved in two steps | `make equivalence` |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built by `make views`, LEF and Liberty equal to a rebuild, read back within 0.017 ns | sign-off rebuilt check, `make check-views` |
+| target | specification | release 1.1 | release 1.0 | from |
+| --- | --- | --- | --- | --- |
+| core clock, setup | slack >= 0 at 7.8125 ns | +0.534 ns (bank 5 SRAM read, functional mode, slow corner) | +0.600 ns | sign-off slack check, both modes, every corner |
+| hold | slack >= 0 | +0.043 ns (a combining SRAM data input, fast corner) | +0.077 ns | sign-off slack check, both modes, every corner |
+| clock gating checks | slack >= 0, no enable excepted | 2,743 gates: setup +1.056 ns, hold +0.204 ns at worst | 8 unit gates | sign-off slack check (gating), both modes, every corner |
+| transition | <= 0.6 ns (specification, Design limits) | met at every pin, every corner | met | sign-off electrical check |
+| half-iteration at K = 2,560 | <= 720 cycles | 699 cycles | 699 cycles | sign-off goals (bench FIGURE) |
+| pass-through latency | exactly 2 cycles | 2 | 2 | sign-off goals (bench FIGUREs) |
+| die aspect ratio | 1.55 to 1.65 | 1.601 | 1.597 | sign-off goals |
+| die area | <= 6.195 mm2 (locked), release 1.1 goal <= 5.9 mm2 | 5.832 mm2 (3,055.20 x 1,908.90 um) | 6.195 mm2 | sign-off goals |
+| power on the workload | release 1.1 goal <= 150 mW | 140.2 mW | 178.0 mW | sign-off power check and goals (typical corner, 128 MHz) |
+| utilization at the start of placement | 63% | 62.99% | 63.10% | layout check |
+| cells | about 100,000 planned, 200,000 as ceiling | 114,601 standard cells (2,743 clock gates) and 10 SRAMs | 149,648 (8 clock gates) | sign-off size check |
+| fanout of engine, loader and crossbar flops | <= 32 sink pins | 30, routed database | 29 | `make check-fanout` |
+| signal layers | Metal1 to Metal5 | Metal2 to Metal5, Metal1 pin access | same | sign-off routing check |
+| router DRC, antennas | none | 0, 0 | 0, 0 | sign-off routing and antenna checks |
+| static IR drop | 3% per rail | 0.40% VDD, 0.38% VSS | 0.43% VDD, 0.40% VSS | sign-off ir check, fed at the strap ends only |
+| power in scan shift | no limit | 69.1 mW, drop 0.21% VDD and 0.20% VSS (estimate) | 68.7 mW | `make shift-power` |
+| DRC of the GDS | clean, no waiver | 0 (862 rules) | 0 (862 rules) | sign-off drc check, the extra rules included |
+| LVS of the GDS | clean | 11 of 11 items | 11 of 11 | sign-off lvs check |
+| coverage | 90% of lines and branches | 98.35% and 97.15% | 98.6% and 97.3% | sign-off coverage check |
+| mutants | 85% of 30, 70% of 20 | 90% and 95% | 90% and 90% | sign-off mutant check |
+| equivalence of the last netlist to the RTL | proved | proved in two steps | proved | `make equivalence` |
+| scan | full, balanced chains, capture through the gates | 16 chains (1,791 to 1,792 and 344 flops), shift and capture checked on the final netlist | shift checked | `make scan-flush`, `make scan-capture` |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built by `make views`, LEF and Liberty equal to a rebuild, read back within 0.023 ns on inputs and 0.010 ns on outputs | read back within 0.017 ns | sign-off rebuilt check, `make check-views` |
 
 ## Releases
 
-A release is named by its commit. Release 1.0 is commit dd3bd0d and release
-1.0.1 is commit 473b304, the same design, constraints and flow with the
-sign-off configuration's time-outs tripled (`runs/release-1.0.rst`, "Release
-1.0.1"). Git tags are not part of the repository.
+A release is named by its commit; Git tags are not part of the repository.
+
+- Release 1.1 is commit 2928856: register clock gating, a 5.832 mm2 outline
+  and the goals of at most 150 mW on the workload and 5.9 mm2 of die
+  (`runs/release-1.1.rst`). Its RTL is frozen from fb14428.
+- Release 1.0.1 is commit 473b304: the design of release 1.0 with the sign-off
+  configuration's time-outs tripled (`runs/release-1.0.rst`, "Release
+  1.0.1"). Release 1.0 (dd3bd0d) is rebuilt from this commit, whose
+  time-outs it needs.
+- Release 1.0 is commit dd3bd0d.
 
 A release is rebuilt from a clean checkout of its commit, with an empty
 build folder and the locked limits beside the checkout:
 
-    git checkout 473b304
+    git checkout COMMIT
     make signoff THREADS=8 SIGNOFF_JOBS=8
 
 This rebuilds synthesis, every layout stage, the GDS and the views, runs the
-whole sign-off command, and then the project's own checks. Release 1.0 is
-rebuilt the same way from 473b304, whose time-outs it needs. The run took
-1 h 52 min on the release machine at 473b304. The slowest run seen, on
-another machine of the same kind at 7f8d1b2, took 3 h 43 min and ended in
-the DRC time-out that release 1.0.1 removes. With the present time-outs a
-run that reaches its end can last up to about 10 hours on a slow machine, so
-a whole run should be started early in a session.
+whole sign-off command, and then the project's own checks. The run took
+1 h 52 min for release 1.0.1 and 2 h 6 min for release 1.1 on a machine of 15
+cores and 48 GB. The slowest run seen, on another machine of the same kind
+at 7f8d1b2, took 3 h 43 min and ended in the DRC time-out that release 1.0.1
+removes. With the present time-outs a run that reaches its end can last up to
+about 10 hours on a slow machine, so a whole run should be started early in
+a session. The run needs the machine to itself: beside a CI run on the same
+machine, one release 1.1 sign-off ran out of memory.
 
-- From a clean checkout of dd3bd0d, `make signoff THREADS=8
-  SIGNOFF_JOBS=8` ended in **SIGNOFF PASS** at the level `tdec` (30 passed,
-  the lock compared, the outline goal in) and the project's own checks
-  passed; exit status 0 after 1 h 58 min. On that build, `signoff run
-  signoff/tdec.toml --release` passed (31 passed, the lock and the recorded
-  figures compared) in 37 min.
-- From a clean checkout of 473b304, `make signoff THREADS=8
-  SIGNOFF_JOBS=8` ended in **SIGNOFF PASS** (30 passed, the lock compared)
-  and the own checks passed; exit status 0 after 1 h 52 min. Its recorded
-  figures, netlist, LEF, Liberty, SPEF and SDC views are byte-equal to those
-  of release 1.0, and its GDS differs only in time stamps. The DRC time of
-  each deck is in the release record.
+- From a clean checkout of ca33a1e (release 1.1's design), `make signoff
+  THREADS=8 SIGNOFF_JOBS=8` ended in **SIGNOFF PASS** at the level `tdec`
+  (30 passed, the lock compared, the goals of release 1.1 in) and the
+  project's own checks passed; exit status 0 after 2 h 6 min. Release 1.1
+  is 2928856, which adds the run's figures (`runs/signoff.csv`) and feed
+  points; `signoff run --release` has not yet been run on release 1.1.
+- From a clean checkout of dd3bd0d, `make signoff` ended in SIGNOFF PASS (30
+  passed) and the own checks passed, after 1 h 58 min; `signoff run
+  --release` passed on that build (31 passed) in 37 min.
+- From a clean checkout of 473b304, `make signoff` ended in SIGNOFF PASS (30
+  passed, the lock compared) and the own checks passed after 1 h 52 min. Its
+  recorded figures and views are byte-equal to those of release 1.0, and its
+  GDS differs only in time stamps.
 - `signoff/pending` is empty.
 
 Closed:
 
 - Function: the bench's runs pass bit-exact against the model on the RTL and
   on the synthesized and final netlists, with coverage and mutants above
-  their bars; both latency bounds are measured in the bench.
+  their bars; both latency bounds are measured in the bench. The locked
+  testbench passes unchanged on release 1.1.
+- Register clock gating: 2,735 register gates below the 8 unit gates, every
+  gate's test pin on `scan_en`, gating checks timed in both modes at every
+  corner with no enable excepted, and flops behind register gates clocked
+  within 15 ps of the flops on the same unit's leaf buffers (mean, clock
+  tree stage).
 - Layout at full size: floorplan, grid, 16 scan chains, clock tree with the
   early SRAM branch, routing with no router DRC and no antenna violation,
   fill, GDS; every transition within the design limit of 0.6 ns.
 - Sign-off in both modes at every corner: slack, clocks, electrical rules,
   constraints, exceptions, parasitics, placement, macros, grid, routing,
   antennas, power, static drop, DRC, LVS, structure, crossings, equivalence,
-  the final netlist against the RTL, the committed views against a rebuild.
+  the final netlist against the RTL, the committed views against a rebuild,
+  and the goals of release 1.1.
 - The project's own checks, each seen to fail on a bad input: the four-state
-  start, the scan flush through every chain of the routed netlist, the fanout
-  cap on the routed database, the floorplan and scan targets, the two-step
-  equivalence proof, the read-back of the views, and the static drop in
-  shift.
-- The flow's own routed slack lies within 9 ps of sign-off's at the slow and
-  fast corners, in both modes (`runs/flow-correlation.rst`,
-  `runs/release-1.0.rst`).
+  start (control outputs, every gate's enable and gated clock), the scan
+  flush through every chain and the capture through the gates of the routed
+  netlist, the fanout cap on the routed database, the floorplan and scan
+  targets, the two-step equivalence proof, the read-back of the views, and
+  the static drop in shift.
+- The flow's own routed slack lies within 12 ps of sign-off's at the slow
+  and fast corners, in both modes (`runs/release-1.1.rst`).
 
 Open, or only estimated:
 
-- Clock gating is at unit level (one gate for each engine, the crossbar, the
-  loader, the early-stop unit and the combiner), and every register enable is
-  a multiplexer in front of its flop, since the kit has no flop with an
-  enable. This puts the cell count at 1.5 times the first estimate.
+- 4,013 flops keep a multiplexer: the 2,560 hard-decision bits (each has its
+  own enable), groups narrower than four flops, and groups whose enable would
+  come from deep logic (the loader's bank arbiter and column ready chain, the
+  combiner's allocation compares); these are listed by unit in the
+  specification (Clocks and resets) and the release record.
+- The RTL bench runs about 30 times slower than at release 1.0, because each
+  gated clock is a clock of its own in the simulator; the bench, coverage and
+  mutant checks still end within their time-outs.
 - Metal density is below the kit's minimum on every layer and is left to the
   chip's fill (`make density`, doc/integration.rst); it is not signed off.
 - Power and static drop in scan shift are the project's own estimate
-  (`runs/shift-power.rst`); capture cycles, glitches and dynamic drop are
-  not estimated.
+  (`runs/shift-power.rst`, `runs/release-1.1.rst`); capture cycles, glitches
+  and dynamic drop are not estimated.
 - The static drop is judged with the chip's feed assumed at both ends of
   every TopMetal1 strap (specification, Power grid); the chip's TopMetal2
   straps are not placed yet.
 - The SRAMs are the kit's macros, taken with their own layout and models;
   their insides are not checked here.
-- The flow's timer read port budgets counted from a reference register
-  0.15 ns more pessimistically than sign-off on the layout of 3007554
-  (`runs/flow-correlation.rst`); the flow then repairs more than it needs to.
-- The flow does not time the typical corner, which sign-off also times.
+- The sign-off clock skew is 0.270 ns against 0.221 ns at release 1.0,
+  where the plan asks flops behind gates to keep release 1.0's skew. The
+  clocks check passes, and within each unit the flops behind register gates
+  arrive within 15 ps (mean) of those on leaf buffers; the 49 ps of growth
+  lies between units and the banks' capture registers, and was not tried
+  to recover in this release.
+- `signoff run --release` has not been run on release 1.1.
+- The flow's extraction reads 2.6% more capacitance than sign-off's on the
+  same wires; the flow divides its corner factors by 1.03 to match
+  (`runs/release-1.1.rst`). It does not time the typical corner, which
+  sign-off also times.
 
 The design is one level, so no flat-timing script is needed: the sign-off
 command's timing is the flat timing of the block.
+
 
 ## Building and testing
 
@@ -134,10 +163,13 @@ flow at full size through GDS, the sign-off command's early checks on the
 placed design, its layout and timing checks on the routed one, the
 equivalence proofs of the last netlist, the hand-off views and their
 read-back, and the project's own checks, each also on a bad input. A dry
-run of `.ci/run` on a clean clone of 9763071, with an empty HOME, took
-22 min 36 s (43 min before the checks ran side by side); on the second
-machine, a dry run on a clean clone of dd3bd0d passed in 24 min 43 s, and
-the CI run of 2518d2e took 27 min 53 s.
+run of `.ci/run` on a clean clone of 7ccaaf9 (release 1.1's design), with an
+empty HOME, passed in 44 min 55 s, with the thread and job counts halved and
+a sign-off run beside it, so it does not give CI's own time; the landed CI
+of release 1.0 (2518d2e) took 27 min 53 s. With register gating the bench
+simulates about 30 times slower and the mutant check takes longer, so
+whether CI keeps to the aim of 30 minutes is open until a landed run shows
+it.
 
 | command | result |
 | --- | --- |
@@ -149,7 +181,9 @@ the CI run of 2518d2e took 27 min 53 s.
 | `make check-layout` | holds the placed design to the floorplan and scan targets |
 | `make check-fanout` | holds the routed database to the fanout cap |
 | `make equivalence` | proves the synthesized netlist equal to the RTL and the final netlist equal to the synthesized one |
-| `make xcheck`, `make scan-flush` | four-state start of the RTL, scan shift through every chain of the routed netlist |
+| `make xcheck`, `make scan-flush` | four-state start of the RTL (control outputs, every clock gate's enable and gated clock), scan shift through every chain of the routed netlist |
+| `make scan-capture` | one capture pulse after a shift on the routed netlist: gates with their enable low hold their flops, gates with it high load them |
+| `make enable-groups` | the flops behind a hold multiplexer in a synthesized netlist, grouped by enable with their load fraction in the sign-off workload (`runs/register-enables.rst`) |
 | `make views` | the hand-off views in `build/views`: GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF, and an SDC for each mode |
 | `make update-views` | copies the built LEF and Liberty into `views/`, where sign-off compares them with a rebuild |
 | `make check-views` | reads the LEF and Liberty back in a minimal top and compares the port slacks with the block's flat timing |
