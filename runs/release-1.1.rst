@@ -327,7 +327,11 @@ run shows its time.
 Open
 ----
 
-* ``signoff run --release`` has not been run on this build.
+* ``signoff run --release -j 8`` was started on this build, with the
+  checkout holding the run's ``runs/signoff.csv`` and feed points. It had
+  passed 26 checks, none failed (lock, rebuilt, DRC without the extra rules,
+  LVS, slack, power, ir among them), when the session ended before its
+  routing, gatesim and mutant checks. It has to be run again.
 * The sign-off clock skew, 0.270 ns, is 49 ps over release 1.0's 0.221 ns,
   where the plan asks flops behind gates to keep release 1.0's skew. Within
   each unit the gated and the buffered flops agree within 15 ps (mean); the

@@ -80,7 +80,9 @@ machine, one release 1.1 sign-off ran out of memory.
   (30 passed, the lock compared, the goals of release 1.1 in) and the
   project's own checks passed; exit status 0 after 2 h 6 min. Release 1.1
   is 2928856, which adds the run's figures (`runs/signoff.csv`) and feed
-  points; `signoff run --release` has not yet been run on release 1.1.
+  points. `signoff run --release` on that build was started and had passed 26
+  checks with none failed (DRC and LVS among them) when the session ended,
+  before its routing, gatesim and mutant checks; it has to be run again.
 - From a clean checkout of dd3bd0d, `make signoff` ended in SIGNOFF PASS (30
   passed) and the own checks passed, after 1 h 58 min; `signoff run
   --release` passed on that build (31 passed) in 37 min.
@@ -144,7 +146,7 @@ Open, or only estimated:
   arrive within 15 ps (mean) of those on leaf buffers; the 49 ps of growth
   lies between units and the banks' capture registers, and was not tried
   to recover in this release.
-- `signoff run --release` has not been run on release 1.1.
+- `signoff run --release` on release 1.1 has not run to its end.
 - The flow's extraction reads 2.6% more capacitance than sign-off's on the
   same wires; the flow divides its corner factors by 1.03 to match
   (`runs/release-1.1.rst`). It does not time the typical corner, which
