@@ -210,6 +210,41 @@ test-check-layout: $(FLOW_DIR)/4_place.odb
 	  { echo "the layout check missed the broken $$name"; exit 1; }; done
 	@echo "the layout check failed the broken layout in each of: $(BAD_LAYOUT_FAILS)"
 
+# Clock skew between flops behind register gates and flops on leaf buffers of the same unit, on the
+# routed database with each corner's parasitics (written by the final stage), a session a corner.
+# The plan (section "Register clock gating (release 1.1)") asks both kinds to keep the skew of
+# release 1.0, whose sign-off clock skew was 0.221 ns (runs/release-1.0.rst).
+CLOCK_SPREAD_DIR = $(BUILD)/checks/clock_spread
+CLOCK_SPREAD_LIMIT_NS = 0.221
+CLOCK_SPREAD_READINGS = $(CLOCK_SPREAD_DIR)/slow.tsv $(CLOCK_SPREAD_DIR)/fast.tsv
+clock_spread_judge = python3 checks/clock_spread.py --limit $(CLOCK_SPREAD_LIMIT_NS) $(1)
+.PHONY: check-clock-spread test-check-clock-spread
+
+define clock_spread_corner
+$(CLOCK_SPREAD_DIR)/$(1).tsv: THREADS = $(CHECK_THREADS)
+$(CLOCK_SPREAD_DIR)/$(1).tsv: checks/clock_spread.tcl $(FLOW_DIR)/final.odb $(SDC_FILE) $$($(2)_LIB_FILES)
+	@mkdir -p $$(@D)
+	@CHECK_LIB_FILES="$$($(2)_LIB_FILES)" CHECK_DB=$(FLOW_DIR)/final.odb CHECK_SPEF=$(FLOW_DIR)/final_$(1).spef \
+	  CHECK_SDC=$(SDC_FILE) CHECK_CORNER=$(1) CHECK_OUT=$$@ $$(LAYOUT_RUN) checks/clock_spread.tcl \
+	  > $$(@D)/$(1).log 2>&1 || { tail -n 20 $$(@D)/$(1).log; rm -f $$@; exit 1; }
+endef
+$(eval $(call clock_spread_corner,slow,SLOW))
+$(eval $(call clock_spread_corner,fast,FAST))
+
+check-clock-spread: checks/clock_spread.py $(CLOCK_SPREAD_READINGS)
+	@$(call clock_spread_judge,--report $(CLOCK_SPREAD_DIR)/report.txt $(CLOCK_SPREAD_READINGS))
+
+# the same judgement must fail where the gated flops of u_engine0 come 0.3 ns late at the slow corner
+test-check-clock-spread: checks/clock_spread.py $(CLOCK_SPREAD_READINGS)
+	@awk -F'\t' 'BEGIN { OFS = "\t" } $$1 == "register" && $$4 == "u_engine0" && $$5 == "gates" \
+	  { $$7 += 0.3; $$8 += 0.3 } { print }' $(CLOCK_SPREAD_DIR)/slow.tsv > $(CLOCK_SPREAD_DIR)/bad_slow.tsv
+	@if $(call clock_spread_judge,$(CLOCK_SPREAD_DIR)/bad_slow.tsv $(CLOCK_SPREAD_DIR)/fast.tsv) \
+	  > $(CLOCK_SPREAD_DIR)/bad.log 2>&1; then echo "check-clock-spread passed late gated flops"; exit 1; fi
+	@grep "^FAIL" $(CLOCK_SPREAD_DIR)/bad.log
+	@grep -q "^FAIL clk slow u_engine0:" $(CLOCK_SPREAD_DIR)/bad.log || \
+	  { echo "check-clock-spread failed, but not on u_engine0"; exit 1; }
+	@echo "check-clock-spread failed the late gated flops of u_engine0, as it must"
+
 clean-flow:
 	rm -rf $(FLOW_DIR)
 
@@ -554,6 +589,7 @@ proof-checks:
 
 layout-checks:
 	$(MAKE) check-layout check-fanout test-check-layout THREADS=$(CHECK_THREADS)
+	$(MAKE) check-clock-spread test-check-clock-spread
 	$(MAKE) views check-views test-check-views THREADS=$(CHECK_THREADS)
 	$(MAKE) xcheck test-xcheck
 	$(MAKE) scan-flush test-scan-flush

@@ -297,7 +297,8 @@ foreach pin [concat [get_fanout -from $inputs -endpoints_only] [get_fanin -to [a
 
 # Registers of each clock by unit, those behind a register gate apart from those on the tree's
 # leaf buffers (free or behind the unit's gate), and those at the ports, against the mean arrival
-# of the clock. A register gate drives its flops directly, so its delay stands in for a leaf buffer's.
+# of the clock. The tree builder puts one buffer below each register gate, which drives its flops;
+# the gate stands in for a level of the tree above that buffer.
 proc unit_of {name} {
   set path {}
   foreach part [split $name .] {
