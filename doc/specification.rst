@@ -449,7 +449,10 @@ Register gating follows one rule, built into ``tdec_gated_register``:
 * A group wider than eight flops is split evenly into parts of at most eight,
   each with its own gate and the same enable (an 18-bit buffer row is three
   parts of six). A gate then drives at most eight clock pins, the kit's
-  fanout limit, and is a leaf driver of the clock tree.
+  fanout limit. In the layout of release 1.1 the tree builder puts one
+  buffer between each register gate and its flops, so the gate is a level
+  of the tree above a leaf buffer; a gate as the leaf driver itself is open
+  (release 1.1 record, "Open").
 * A synchronous clear or load that acts while the group's enable is low is
   part of the gate's enable, so that a gated register still clears on a
   flush, a new block or a checkpoint.

@@ -38,3 +38,37 @@ unmutated design cycle by cycle. A version of 18 as a plain stuck register,
 and a version of 105 that changes the next state, are caught by ``sizes`` and
 ``stream``. The proofs that the sign-off command tried on these five did not
 finish within its time, so they stand as survivors, not as proved.
+
+Release 1.1 draw
+----------------
+
+The mutant check of the release 1.1 sign-off run (make signoff at ca33a1e)
+and of its release run drew the same mutants from the gated RTL and gave 27
+of 30 caught over all modules (1 other proved equivalent; the bar is 85%)
+and 19 of 20 in control logic (2 others proved equivalent; the bar is 70%).
+Four survive:
+
+==========  =======  ==========================================================
+survivor    draw     mutant
+==========  =======  ==========================================================
+7           all      ``rtl/tdec_scheduler.sv:680``: ``state == CLEAR`` inverted
+                     in ``clear_phase``, a clock enable of the units
+15          all      ``rtl/tdec_combine_buffer.sv:71``: the odd buffer SRAM's
+                     ``request`` stuck at 1
+30          all      ``rtl/tdec_sync.sv:12``: the core-ready synchronizer's
+                     output ``u_apb.u_slave.u_sync_core_ready.q`` never reset
+103         control  ``rtl/tdec_scheduler.sv:208``: bit 0 of the constant
+                     ``CANCEL`` inverted in the next state of a stop during
+                     the clear (``hi_abort_next``)
+==========  =======  ==========================================================
+
+Read from the RTL only; none was run by hand as the release 1.0 survivors
+were. 15 is release 1.0's survivor 15 again: extra reads of the odd buffer
+SRAM while idle, whose data nothing takes. 30 leaves a flop without reset
+behind one that is reset, so it reads 0 one clock edge after the reset
+asserts while the clock runs, as in every bench run. 7 makes the clear-phase
+term of the units' clock enables true in every state but CLEAR and false in
+CLEAR, and 103 sends a stop during the clear to another state's code; why
+the bench does not see these two was not established. The testbench is
+locked for release 1.1 and must pass unchanged, so no test was added for any
+of them; they stand as survivors, not as proved equivalent.

@@ -12,7 +12,9 @@ points of the drop check and the figures of the sign-off run
 only documents and records.
 
 The release stands on ``make signoff`` run to its end on a clean checkout of
-ca33a1e ("Sign-off run" below), after the runs recorded first.
+ca33a1e ("Sign-off run" below), after the runs recorded first, and on
+``signoff run --release`` on that build with the checkout at the files of
+2928856 ("Release run" below).
 
 Measurement before the change
 -----------------------------
@@ -157,9 +159,12 @@ pessimistic side in each.
 Clock tree
 ----------
 
-The tree builder balances each register gate as a leaf driver. At the
-clock tree stage (``5_cts_clock_spread.rpt``, slow corner, arrival at the
-flops' clock pins):
+The tree builder sees each gate and puts one buffer below each of the
+2,735 register gates, which drives the gate's flops; the gate is a level of
+the tree above that buffer, not a leaf driver as the plan has it
+(``clock-gate-leaves.rst``, with three trials of gates as leaf drivers). At
+the clock tree stage (``5_cts_clock_spread.rpt``, slow corner, arrival at
+the flops' clock pins):
 
 =========================  =========  ===========  ===========
 registers of clk           count      1.0, ns      1.1, ns
@@ -180,6 +185,19 @@ within 15 ps of that of the flops on the unit's leaf buffers. The spread of
 all registers is 168 ps against 173 ps at release 1.0; the latency grew by
 about 0.32 ns, the delay of a gate level. The sign-off figures are in the
 table below.
+
+On the routed layout with its extracted parasitics (the scripts of ``make
+check-clock-spread`` at 7e56e45 run on this build, and ``make
+check-clock-spread`` in the CI dry run below; ``clock-gate-leaves.rst``),
+the skew between the gated and the buffered flops of one unit is at most
+0.221 ns (0.22096, the combining buffer, from its SRAM read-data capture
+registers to its address registers behind gates) at the slow corner and
+0.075 ns at the fast one, against release 1.0's clock skew of 0.221 ns;
+sign-off's own extraction reads 0.216 ns for that unit. The whole clock
+spreads over 0.270 ns at sign-off, from the register slices' and the
+scheduler's earliest flops (2.140 ns) to the combining buffer's read-data
+capture registers (2.411 ns); at release 1.0 its extremes were a slice's
+skid registers and the banks' capture registers.
 
 Checks that the change needs
 ----------------------------
@@ -267,6 +285,30 @@ wells       main, wells        1        459       454
 Against release 1.0.1 (``release-1.0.rst``), ``extra0`` took 5,121 s against
 5,196 s, on a die 5.9% smaller.
 
+Release run
+-----------
+
+On the build of the sign-off run, with the checkout holding the files of
+2928856 (its ``runs/signoff.csv`` and feed points)::
+
+    signoff run signoff/tdec.toml --release -j 8 --out <folder of its own>
+
+ended after 41 min (2,459 s of wall time, 07:20 to 08:01) in::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  rebuilt      3 of 3 items passed, 1 s
+    PASS  routing      6 of 6 items passed, 2032 s
+    PASS  mutants      2 of 2 items passed, 2447 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS tdec: 31 passed; not applicable: frozen, levels, faults
+
+(lines taken from its output). The record check found the run's figures
+equal to ``runs/signoff.csv``. DRC ran without the extra rules, as the
+command does for a release of over 10,000 cells; the extra rules passed in
+the sign-off run above. The mutant check's draw left four survivors, listed
+in ``mutants.rst``.
+
 Release 1.0 against 1.1
 -----------------------
 
@@ -302,7 +344,7 @@ pass-through latency        2 cycles             2 cycles
 coverage, lines, branches   98.6%, 97.3%         98.35%, 97.15%
 mutants, all, control       90%, 90%             90%, 95%
 bench simulation in all     4.0 s                149 s
-CI                          27 min 53 s          open (see CI)
+CI, landed                  27 min 53 s          21 min 36 s
 ==========================  ===================  ===================
 
 Cells and cell area by unit are in the synthesis table above. The power
@@ -315,27 +357,25 @@ level, and the sign-off skew by 49 ps.
 CI
 --
 
-A dry run of ``.ci/run`` on a clean clone of 7ccaaf9 (design equal to
-ca33a1e), with an empty HOME, passed in 44 min 55 s. It ran with the
-thread and job counts halved (``THREADS=4``, 3 sign-off jobs a lane) and
-beside the sign-off run, so it is no measure of CI's own time; its
-function lane spent 1,706 s in the mutant check alone, against 1,163 s on 4
-jobs with the machine free. Release 1.0's CI took 27 min 53 s. Whether
-release 1.1's CI keeps to the aim of 30 minutes is open until a landed CI
-run shows its time.
+The CI run of the stop that landed 445f432 (design equal to ca33a1e)
+passed in 1,296 s, 21 min 36 s, within the aim of 30 minutes; release 1.0's
+took 27 min 53 s. A dry run of ``.ci/run`` on a clean clone of 7e56e45, with
+an empty HOME and the machine otherwise idle, passed in 1,017 s (17 min),
+with ``make check-clock-spread`` in its layout lane; its final DEF, SPEF and
+LEF are byte-equal to those of the sign-off run's build, so the comment
+changed in the clock tree script at 7e56e45 leaves the layout as it was. An earlier dry run of ``.ci/run`` on a clean clone of
+7ccaaf9 took 44 min 55 s, with the thread and job counts halved and beside
+the sign-off run, and is no measure of CI's own time.
 
 Open
 ----
 
-* ``signoff run --release -j 8`` was started on this build, with the
-  checkout holding the run's ``runs/signoff.csv`` and feed points. It had
-  passed 26 checks, none failed (lock, rebuilt, DRC without the extra rules,
-  LVS, slack, power, ir among them), when the session ended before its
-  routing, gatesim and mutant checks. It has to be run again.
-* The sign-off clock skew, 0.270 ns, is 49 ps over release 1.0's 0.221 ns,
-  where the plan asks flops behind gates to keep release 1.0's skew. Within
-  each unit the gated and the buffered flops agree within 15 ps (mean); the
-  growth lies between units and at the banks' capture registers, and no
-  attempt was made to recover it in this release.
-* CI's time, as above.
+* The plan's register gate as a leaf driver, with no tree below it: the
+  release has one buffer below each register gate. Three layout trials of
+  gates as leaf drivers are recorded in ``clock-gate-leaves.rst``; the best
+  met it for every gate but left 1 ps of the 150 ps clock-edge limit at
+  typical and 83 ps less setup. It is listed in ``signoff/pending``.
+* The whole clock's sign-off skew, 0.270 ns against 0.221 ns at release 1.0,
+  is reported, not a target; within each unit the gated and buffered flops
+  keep release 1.0's skew, the combining buffer on the limit.
 * What the design leaves open or only estimates is listed in the README.

@@ -50,13 +50,26 @@ release-1.1, killed   ca33a1e  sign-off    --      --     --      --        --  
                                                                                  verdict
 release-1.1           ca33a1e  sign-off    +0.534  0.000  +0.043  0         0    140.23 mW, die
                                                                                  5.832 mm2
+release-1.1, release  2928856  sign-off    +0.534  0.000  +0.043  0         0    --release
+run                                                                              passed (31)
+clock-gate-leaves,    (trial)  clock tree  -0.160  -2.25  +0.100  --        --   gates drive
+trial 1                                                                          flops; slews
+                                                                                 to 1.56 ns
+clock-gate-leaves,    (trial)  sign-off    +0.451  0.000  +0.054  0         --   clock edge
+trial 2                        slack                                             148.9 of 150
+                                                                                 ps; not adopted
+clock-gate-leaves,    (trial)  GDS         +0.286  0.000  +0.090  0         0    tree 0.78 ns
+trial 3                                                                          off balance;
+                                                                                 not adopted
 ====================  =======  ==========  ======  =====  ======  ========  ===  ==============
 
 The synthesis slack is the synthesis tool's own estimate of the layout. The
 shift-power row is an estimate on the release layout, with no timing of its
 own; the release row gives the sign-off slack of the release commit. The
 register-enables row measures the release netlist with the sign-off workload's
-activity and estimates the power of register clock gating.
+activity and estimates the power of register clock gating. The
+clock-gate-leaves rows are layout trials of register gates as leaf drivers of
+the clock tree, none adopted (``clock-gate-leaves.rst``).
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run,
 as written by ``signoff run --record``; the record check compares later runs
 with it.

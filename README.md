@@ -45,6 +45,10 @@ dd3bd0d (`runs/release-1.0.rst`), except where the last column says otherwise.
 | equivalence of the last netlist to the RTL | proved | proved in two steps | proved | `make equivalence` |
 | scan | full, balanced chains, capture through the gates | 16 chains (1,791 to 1,792 and 344 flops), shift and capture checked on the final netlist | shift checked | `make scan-flush`, `make scan-capture` |
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built by `make views`, LEF and Liberty equal to a rebuild, read back within 0.023 ns on inputs and 0.010 ns on outputs | read back within 0.017 ns | sign-off rebuilt check, `make check-views` |
+| skew between gated and buffered flops of a unit | release 1.0's 0.221 ns (plan) | 0.221 ns (0.22096, combining buffer) slow, 0.075 ns fast; sign-off's extraction 0.216 ns | -- | `make check-clock-spread` (CI dry run at 7e56e45, layout byte-equal to the release's) |
+| register gate as a leaf driver, no tree below it | plan | **open**: one buffer below each of the 2,735 register gates | -- | `runs/clock-gate-leaves.rst`, `signoff/pending` |
+| release run | `signoff run --release` passes | SIGNOFF PASS, 31 passed | 31 passed | sign-off command |
+| CI time | 30 minutes | 21 min 36 s (landed, 445f432) | 27 min 53 s | CI |
 
 ## Releases
 
@@ -80,9 +84,9 @@ machine, one release 1.1 sign-off ran out of memory.
   (30 passed, the lock compared, the goals of release 1.1 in) and the
   project's own checks passed; exit status 0 after 2 h 6 min. Release 1.1
   is 2928856, which adds the run's figures (`runs/signoff.csv`) and feed
-  points. `signoff run --release` on that build was started and had passed 26
-  checks with none failed (DRC and LVS among them) when the session ended,
-  before its routing, gatesim and mutant checks; it has to be run again.
+  points. `signoff run --release -j 8` on that build, with the checkout
+  holding the files of 2928856, ended in **SIGNOFF PASS** (31 passed, the
+  record equal to `runs/signoff.csv`) in 41 min.
 - From a clean checkout of dd3bd0d, `make signoff` ended in SIGNOFF PASS (30
   passed) and the own checks passed, after 1 h 58 min; `signoff run
   --release` passed on that build (31 passed) in 37 min.
@@ -90,7 +94,9 @@ machine, one release 1.1 sign-off ran out of memory.
   passed, the lock compared) and the own checks passed after 1 h 52 min. Its
   recorded figures and views are byte-equal to those of release 1.0, and its
   GDS differs only in time stamps.
-- `signoff/pending` is empty.
+- `signoff/pending` holds one row of the project's own: the plan's register
+  gate as a leaf driver of the clock tree, which release 1.1 does not meet
+  (below).
 
 Closed:
 
@@ -100,9 +106,13 @@ Closed:
   testbench passes unchanged on release 1.1.
 - Register clock gating: 2,735 register gates below the 8 unit gates, every
   gate's test pin on `scan_en`, gating checks timed in both modes at every
-  corner with no enable excepted, and flops behind register gates clocked
-  within 15 ps of the flops on the same unit's leaf buffers (mean, clock
-  tree stage).
+  corner with no enable excepted, and in each unit the skew between flops
+  behind register gates and flops on leaf buffers within release 1.0's
+  0.221 ns on the routed layout (the combining buffer on the limit, 0.22096
+  ns; `make check-clock-spread`).
+- `signoff run --release` on release 1.1's build: SIGNOFF PASS, 31 passed.
+- CI keeps to its aim: the landed CI of 445f432 (release 1.1's design) took
+  21 min 36 s.
 - Layout at full size: floorplan, grid, 16 scan chains, clock tree with the
   early SRAM branch, routing with no router DRC and no antenna violation,
   fill, GDS; every transition within the design limit of 0.6 ns.
@@ -115,8 +125,9 @@ Closed:
   start (control outputs, every gate's enable and gated clock), the scan
   flush through every chain and the capture through the gates of the routed
   netlist, the fanout cap on the routed database, the floorplan and scan
-  targets, the two-step equivalence proof, the read-back of the views, and
-  the static drop in shift.
+  targets, the two-step equivalence proof, the read-back of the views, the
+  static drop in shift, and the skew between gated and buffered flops of
+  each unit.
 - The flow's own routed slack lies within 12 ps of sign-off's at the slow
   and fast corners, in both modes (`runs/release-1.1.rst`).
 
@@ -140,13 +151,22 @@ Open, or only estimated:
   straps are not placed yet.
 - The SRAMs are the kit's macros, taken with their own layout and models;
   their insides are not checked here.
-- The sign-off clock skew is 0.270 ns against 0.221 ns at release 1.0,
-  where the plan asks flops behind gates to keep release 1.0's skew. The
-  clocks check passes, and within each unit the flops behind register gates
-  arrive within 15 ps (mean) of those on leaf buffers; the 49 ps of growth
-  lies between units and the banks' capture registers, and was not tried
-  to recover in this release.
-- `signoff run --release` on release 1.1 has not run to its end.
+- The plan has each register gate drive its flops as a leaf driver, with no
+  tree below it. The tree builder put one buffer below each of the 2,735
+  register gates, and that buffer drives the flops. Three layout trials of
+  gates as leaf drivers did not serve (`runs/clock-gate-leaves.rst`): the
+  best, with each gate's flops clustered in placement, met it for every
+  gate but brought the slowest clock-pin edge at typical to 148.9 ps of the
+  150 ps limit, two scan-enable pins over 0.6 ns, and setup down by 83 ps.
+  The kit's only clock gate with a test enable has drive strength 1, and
+  eight flops' clock pins are most of its load. The row stays in
+  `signoff/pending`.
+- The whole clock's sign-off skew is 0.270 ns against 0.221 ns at release
+  1.0; the extremes are the register slices' and the scheduler's earliest
+  flops and the combining buffer's read-data capture registers. It is
+  reported, not a target; the clocks check passes.
+- Four mutants of the release 1.1 draw survive (`runs/mutants.rst`); the
+  testbench is locked for release 1.1, so no test was added for them.
 - The flow's extraction reads 2.6% more capacitance than sign-off's on the
   same wires; the flow divides its corner factors by 1.03 to match
   (`runs/release-1.1.rst`). It does not time the typical corner, which
@@ -164,14 +184,9 @@ command's function checks (lock, design, bench, coverage, mutants) beside the
 flow at full size through GDS, the sign-off command's early checks on the
 placed design, its layout and timing checks on the routed one, the
 equivalence proofs of the last netlist, the hand-off views and their
-read-back, and the project's own checks, each also on a bad input. A dry
-run of `.ci/run` on a clean clone of 7ccaaf9 (release 1.1's design), with an
-empty HOME, passed in 44 min 55 s, with the thread and job counts halved and
-a sign-off run beside it, so it does not give CI's own time; the landed CI
-of release 1.0 (2518d2e) took 27 min 53 s. With register gating the bench
-simulates about 30 times slower and the mutant check takes longer, so
-whether CI keeps to the aim of 30 minutes is open until a landed run shows
-it.
+read-back, and the project's own checks, each also on a bad input. The
+landed CI of 445f432 (release 1.1's design) took 21 min 36 s, and that of
+release 1.0 (2518d2e) 27 min 53 s, against an aim of 30 minutes.
 
 | command | result |
 | --- | --- |
@@ -182,6 +197,7 @@ it.
 | `make gds` | every stage through the final database, the GDS and the layout picture |
 | `make check-layout` | holds the placed design to the floorplan and scan targets |
 | `make check-fanout` | holds the routed database to the fanout cap |
+| `make check-clock-spread` | holds the skew between gated and buffered flops of each unit to release 1.0's 0.221 ns on the routed database, at both corners |
 | `make equivalence` | proves the synthesized netlist equal to the RTL and the final netlist equal to the synthesized one |
 | `make xcheck`, `make scan-flush` | four-state start of the RTL (control outputs, every clock gate's enable and gated clock), scan shift through every chain of the routed netlist |
 | `make scan-capture` | one capture pulse after a shift on the routed netlist: gates with their enable low hold their flops, gates with it high load them |
