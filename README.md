@@ -109,7 +109,12 @@ Closed:
   corner with no enable excepted, and in each unit the skew between flops
   behind register gates and flops on leaf buffers within release 1.0's
   0.221 ns on the routed layout (the combining buffer on the limit, 0.22096
-  ns; `make check-clock-spread`).
+  ns; `make check-clock-spread`). The pass-through slices' output and skid
+  data registers are gated, though their enables come from the AXI
+  handshake inputs, because routed timing allows it: their gating checks are
+  the worst of all 2,743 and pass, +1.056 ns of setup at the slow corner and
+  +0.204 ns of hold at the fast one. The slices' 1-bit full flags keep their
+  multiplexers (groups under four flops).
 - `signoff run --release` on release 1.1's build: SIGNOFF PASS, 31 passed.
 - CI keeps to its aim: the landed CI of 445f432 (release 1.1's design) took
   21 min 36 s.
