@@ -78,7 +78,9 @@ Trials: register gates as leaf drivers
 
 Three layout trials, each from the synthesis netlist of the release build,
 4 threads, on a branch (none adopted). The release's own clock tree stage is
-the reference.
+the reference. The trials' changes to the layout scripts are kept as patches
+on 445f432 in ``runs/trials/`` (``clock-gate-leaves-1.patch``,
+``clock-gate-leaves-2-3.patch``).
 
 1. Trees on the clock sources and the unit gates only. The tree builder was
    given the list of nets to build on (``-clk_nets``): the nets of the two
