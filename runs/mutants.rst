@@ -52,23 +52,60 @@ Four survive:
 survivor    draw     mutant
 ==========  =======  ==========================================================
 7           all      ``rtl/tdec_scheduler.sv:680``: ``state == CLEAR`` inverted
-                     in ``clear_phase``, a clock enable of the units
+                     in ``clear_phase``, a term of the crossbar's clock enable
 15          all      ``rtl/tdec_combine_buffer.sv:71``: the odd buffer SRAM's
                      ``request`` stuck at 1
 30          all      ``rtl/tdec_sync.sv:12``: the core-ready synchronizer's
                      output ``u_apb.u_slave.u_sync_core_ready.q`` never reset
-103         control  ``rtl/tdec_scheduler.sv:208``: bit 0 of the constant
-                     ``CANCEL`` inverted in the next state of a stop during
-                     the clear (``hi_abort_next``)
+103         control  ``rtl/tdec_scheduler.sv:208``: a constant bit inverted in
+                     the logic of ``hi_abort_next``, the 0 that it takes on a
+                     STOP in SETUP, DERIVE, CLEAR or CANCEL
 ==========  =======  ==========================================================
 
-Read from the RTL only; none was run by hand as the release 1.0 survivors
-were. 15 is release 1.0's survivor 15 again: extra reads of the odd buffer
-SRAM while idle, whose data nothing takes. 30 leaves a flop without reset
-behind one that is reset, so it reads 0 one clock edge after the reset
-asserts while the clock runs, as in every bench run. 7 makes the clear-phase
-term of the units' clock enables true in every state but CLEAR and false in
-CLEAR, and 103 sends a stop during the clear to another state's code; why
-the bench does not see these two was not established. The testbench is
-locked for release 1.1 and must pass unchanged, so no test was added for any
-of them; they stand as survivors, not as proved equivalent.
+Each of the four was then built by hand as an RTL change
+(``tests/mutants/mutate.py``, which states the change that stands for each
+row of the sign-off table) and run through all ten bench runs of the design
+description in Verilator, with the run options of the sign-off mutant runs
+and a monitor that prints every output port at each falling edge of ``clk``
+and ``apb_pclk`` (``tests/mutants/port_watch.py``). The unmutated RTL ran
+beside them, and each trace was compared sample by sample
+(``tests/mutants/compare.py``). The whole run is::
+
+    sh tests/mutants/run.sh OUT 1 7 15 30 103
+
+Mutant 1 of the same draw, which the sign-off check catches (``u_comb.tail``
+bit 0 stuck at 1), is the bad input of the comparison: its traces part from
+the unmutated ones at clock edge 789 (``s_soft_tready``) or, in the
+checkpoints run, at APB edge 340 (``status_busy``, ``status_fail``), and 8 of
+its 10 bench runs fail; the pass-through and register runs, which start no
+block, pass with equal traces. All ten unmutated runs pass. For the four
+survivors every output port equals the unmutated design's at every sample of
+every run, and every bench run passes::
+
+    run                   clk samples  apb_pclk samples  survivors 7, 15, 30, 103
+    test=workload               65514             20474  equal
+    test=resets,seed=3         116182             36308  equal
+    test=stream                 47418             14819  equal
+    test=checkpoints            37306             11659  equal
+    (six further runs)                                   equal
+
+So the bench can't see these four at the ports, on its own stimulus. What
+follows on each is read from the RTL:
+
+* 7: the clear-phase term feeds only the crossbar's clock enable
+  (``en_xbar``), beside the crossbar's busy output; release 1.0's survivor 7
+  also lay in the crossbar's clock enable.
+* 15: release 1.0's survivor 15 again, extra reads of the odd buffer SRAM,
+  whose data nothing takes.
+* 30: a flop without reset behind one that is reset reads 0 one clock edge
+  after the reset asserts while the clock runs, as in every bench run.
+* 103: the sign-off mutant sets ``hi_abort_next`` on a STOP in SETUP, DERIVE,
+  CLEAR or CANCEL; the abort then goes to the engines, the crossbar and the
+  early-stop unit, which run no half-iteration in those states, as with
+  release 1.0's survivor 105.
+
+The equality holds at the samples that the monitor takes, on the bench's
+stimulus; it is no proof of equivalence, and the sign-off check did not
+prove these four equivalent. The testbench is locked for release 1.1 and must
+pass unchanged, so no test was added for any of them; they stand as
+survivors, not as proved equivalent.

@@ -307,7 +307,8 @@ ended after 41 min (2,459 s of wall time, 07:20 to 08:01) in::
 equal to ``runs/signoff.csv``. DRC ran without the extra rules, as the
 command does for a release of over 10,000 cells; the extra rules passed in
 the sign-off run above. The mutant check's draw left four survivors, listed
-in ``mutants.rst``.
+in ``mutants.rst``, each run by hand through the bench with every output
+port equal to the unmutated design's.
 
 Release 1.0 against 1.1
 -----------------------
@@ -365,7 +366,12 @@ with ``make check-clock-spread`` in its layout lane; its final DEF, SPEF and
 LEF are byte-equal to those of the sign-off run's build, so the comment
 changed in the clock tree script at 7e56e45 leaves the layout as it was. An earlier dry run of ``.ci/run`` on a clean clone of
 7ccaaf9 took 44 min 55 s, with the thread and job counts halved and beside
-the sign-off run, and is no measure of CI's own time.
+the sign-off run, and is no measure of CI's own time. A dry run of ``.ci/run`` on a
+clean clone of cb57c52 (records only changed since 7e56e45), empty HOME, on
+a machine with nothing else running, passed in 55 min 51 s; there
+the sign-off command's routed-layout checks took 2,322 s and its mutant
+check 1,092 s, and the flow's clock tree stage 481 s. The figure is this
+machine's; the landed CI time is the measure against the aim.
 
 Open
 ----

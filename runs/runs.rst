@@ -61,6 +61,9 @@ trial 2                        slack                                            
 clock-gate-leaves,    (trial)  GDS         +0.286  0.000  +0.090  0         0    tree 0.78 ns
 trial 3                                                                          off balance;
                                                                                  not adopted
+mutant survivors      cb57c52  RTL bench   --      --     --      --        --   survivors 7,
+of 1.1, by hand                                                                  15, 30, 103
+                                                                                 equal at ports
 ====================  =======  ==========  ======  =====  ======  ========  ===  ==============
 
 The synthesis slack is the synthesis tool's own estimate of the layout. The
@@ -69,7 +72,8 @@ own; the release row gives the sign-off slack of the release commit. The
 register-enables row measures the release netlist with the sign-off workload's
 activity and estimates the power of register clock gating. The
 clock-gate-leaves rows are layout trials of register gates as leaf drivers of
-the clock tree, none adopted (``clock-gate-leaves.rst``).
+the clock tree, none adopted (``clock-gate-leaves.rst``). The mutant row
+runs the bench by hand on the release 1.1 draw's survivors (``mutants.rst``).
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run,
 as written by ``signoff run --record``; the record check compares later runs
 with it.

@@ -170,8 +170,10 @@ Open, or only estimated:
   1.0; the extremes are the register slices' and the scheduler's earliest
   flops and the combining buffer's read-data capture registers. It is
   reported, not a target; the clocks check passes.
-- Four mutants of the release 1.1 draw survive (`runs/mutants.rst`); the
-  testbench is locked for release 1.1, so no test was added for them.
+- Four mutants of the release 1.1 draw survive (`runs/mutants.rst`). Each
+  was built by hand and run through all ten bench runs: every output port
+  equals the unmutated design's at every sample (`tests/mutants/run.sh`).
+  The testbench is locked for release 1.1, so no test was added for them.
 - The flow's extraction reads 2.6% more capacitance than sign-off's on the
   same wires; the flow divides its corner factors by 1.03 to match
   (`runs/release-1.1.rst`). It does not time the typical corner, which
@@ -191,7 +193,11 @@ placed design, its layout and timing checks on the routed one, the
 equivalence proofs of the last netlist, the hand-off views and their
 read-back, and the project's own checks, each also on a bad input. The
 landed CI of 445f432 (release 1.1's design) took 21 min 36 s, and that of
-release 1.0 (2518d2e) 27 min 53 s, against an aim of 30 minutes.
+release 1.0 (2518d2e) 27 min 53 s, against an aim of 30 minutes. A dry run
+of cb57c52 on a machine with nothing else running took 55 min 51 s, where
+the same design took 17 min before (`runs/release-1.1.rst`, "CI"); the CI
+time depends on the machine, and the 30-minute aim is met only where CI
+runs at the landed speed.
 
 | command | result |
 | --- | --- |
