@@ -358,20 +358,22 @@ level, and the sign-off skew by 49 ps.
 CI
 --
 
-The CI run of the stop that landed 445f432 (design equal to ca33a1e)
-passed in 1,296 s, 21 min 36 s, within the aim of 30 minutes; release 1.0's
-took 27 min 53 s. A dry run of ``.ci/run`` on a clean clone of 7e56e45, with
-an empty HOME and the machine otherwise idle, passed in 1,017 s (17 min),
-with ``make check-clock-spread`` in its layout lane; its final DEF, SPEF and
-LEF are byte-equal to those of the sign-off run's build, so the comment
-changed in the clock tree script at 7e56e45 leaves the layout as it was. An earlier dry run of ``.ci/run`` on a clean clone of
-7ccaaf9 took 44 min 55 s, with the thread and job counts halved and beside
-the sign-off run, and is no measure of CI's own time. A dry run of ``.ci/run`` on a
-clean clone of cb57c52 (records only changed since 7e56e45), empty HOME, on
-a machine with nothing else running, passed in 55 min 51 s; there
-the sign-off command's routed-layout checks took 2,322 s and its mutant
-check 1,092 s, and the flow's clock tree stage 481 s. The figure is this
-machine's; the landed CI time is the measure against the aim.
+The CI run of the stop that landed 445f432 (design equal to ca33a1e) passed
+in 1,296 s, 21 min 36 s, within the aim of 30 minutes; release 1.0's took 27
+min 53 s. A dry run of ``.ci/run`` on a clean clone of 7e56e45, with an
+empty HOME and the machine otherwise idle, passed in 1,017 s (17 min), with
+``make check-clock-spread`` in its layout lane; its final DEF, SPEF and LEF
+are byte-equal to those of the sign-off run's build, so the comment changed
+in the clock tree script at 7e56e45 leaves the layout as it was. An earlier
+dry run of ``.ci/run`` on a clean clone of 7ccaaf9 took 44 min 55 s, with
+the thread and job counts halved and beside the sign-off run, and is no
+measure of CI's own time. A dry run of ``.ci/run`` on a clean clone of
+cb57c52 (records only changed since 7e56e45), empty HOME, on a machine with
+nothing else running, passed in 55 min 51 s; there the sign-off command's
+routed-layout checks took 2,322 s and its mutant check 1,092 s, and the
+flow's clock tree stage 481 s; its LEF and both Liberty views are byte-equal
+to the committed ones. The figure is that machine's; the landed CI
+time is the measure against the aim.
 
 Open
 ----
