@@ -547,6 +547,20 @@ test-enable-groups: checks/enable_groups.py
 	@tail -n 1 $(CHECK_DIR)/enable_groups/bad.log
 	@echo "enable-groups failed the activity without flop outputs, as it must"
 
+# unit clock rules of the specification (Clocks and resets, Early stop) on the locked bench's ten runs, with a
+# checker bound into the scheduler (tests/unit_clocks); mutants 7 and 103 of the release 1.1 draw,
+# which the bench alone does not see, must break them
+.PHONY: unit-clocks test-unit-clocks
+
+unit-clocks: checks/unit_clocks.py tests/unit_clocks/tdec_unit_clock_check.sv
+	python3 checks/unit_clocks.py $(CHECK_DIR)/unit_clocks/none --jobs $(CHECK_THREADS)
+
+test-unit-clocks: checks/unit_clocks.py tests/unit_clocks/tdec_unit_clock_check.sv
+	python3 checks/unit_clocks.py $(CHECK_DIR)/unit_clocks/mutant7 --mutant 7 --runs test=registers \
+	  --expect-violation --jobs $(CHECK_THREADS)
+	python3 checks/unit_clocks.py $(CHECK_DIR)/unit_clocks/mutant103 --mutant 103 --runs test=stream \
+	  --expect-violation --jobs $(CHECK_THREADS)
+
 # continuous integration and sign-off
 SIGNOFF_JOBS ?= 8
 SIGNOFF_OUT ?= $(BUILD)/signoff
@@ -567,6 +581,7 @@ ci:
 ci-function:
 	python3 -m model.selftest
 	signoff run signoff/tdec.toml --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_JOBS) --out $(SIGNOFF_OUT)/ci-function
+	$(MAKE) unit-clocks test-unit-clocks
 
 ci-layout:
 	$(MAKE) place

@@ -107,5 +107,36 @@ follows on each is read from the RTL:
 The equality holds at the samples that the monitor takes, on the bench's
 stimulus; it is no proof of equivalence, and the sign-off check did not
 prove these four equivalent. The testbench is locked for release 1.1 and must
-pass unchanged, so no test was added for any of them; they stand as
-survivors, not as proved equivalent.
+pass unchanged, so no test was added to it; they stand as survivors of the
+sign-off check, not as proved equivalent.
+
+A better test beside the bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Mutants 7 and 103 change when units are clocked, which the ports don't
+show. ``make unit-clocks`` runs the locked bench unchanged, all ten runs, in
+Verilator, with a checker bound into the scheduler
+(``tests/unit_clocks/tdec_unit_clock_check.sv``) that holds two rules of the
+specification (sections "Clocks and resets" and "Early stop"): once the scheduler has been idle for more
+than four cycles with the crossbar, the engines, the early-stop unit and its
+output stage not busy, the clock enables of the crossbar, the engines and
+the early-stop unit are low outside configuration loads; and while a block
+starts (SETUP to CANCEL) with no engine busy, no engine clock enable is high.
+On the design at f942c39 every run passes the bench and breaks neither rule
+(86,050 idle cycles and 29,714 start cycles checked)::
+
+    run                  idle checked  broken  start checked  broken
+    test=resets,seed=3          50579       0          16948       0
+    test=passthrough,seed=1     24233       0              0       0
+    test=stream                  2696       0           4419       0
+    (seven further runs)         8542       0           8347       0
+
+``make test-unit-clocks`` builds mutants 7 and 103 and must see a rule
+broken: mutant 7 keeps the crossbar clocked in every idle cycle (3,465 of
+3,465 in the register run; every idle cycle of all ten runs when all are
+run), and mutant 103 clocks the engines in one start cycle, after the STOP
+during the clear in the stream run. Both targets run in CI's function lane,
+3 minutes together. Mutants 15 and 30 break neither rule, as expected: the
+odd buffer SRAM's extra reads and the late reset of one synchronizer stage
+are not clocking matters. No test answers them yet; they are listed as
+open in the README.

@@ -131,8 +131,8 @@ Closed:
   flush through every chain and the capture through the gates of the routed
   netlist, the fanout cap on the routed database, the floorplan and scan
   targets, the two-step equivalence proof, the read-back of the views, the
-  static drop in shift, and the skew between gated and buffered flops of
-  each unit.
+  static drop in shift, the skew between gated and buffered flops of
+  each unit, and the unit clock rules on the bench's runs.
 - The flow's own routed slack lies within 12 ps of sign-off's at the slow
   and fast corners, in both modes (`runs/release-1.1.rst`).
 
@@ -173,7 +173,11 @@ Open, or only estimated:
 - Four mutants of the release 1.1 draw survive (`runs/mutants.rst`). Each
   was built by hand and run through all ten bench runs: every output port
   equals the unmutated design's at every sample (`tests/mutants/run.sh`).
-  The testbench is locked for release 1.1, so no test was added for them.
+  The testbench is locked for release 1.1, so no test was added to it.
+  `make unit-clocks`, a checker of the specification's unit clock rules bound
+  into the scheduler beside the unchanged bench, catches 7 and 103; 15 (extra
+  reads of the odd buffer SRAM while idle) and 30 (one synchronizer stage
+  reset a clock edge late) have no test that sees them.
 - The flow's extraction reads 2.6% more capacitance than sign-off's on the
   same wires; the flow divides its corner factors by 1.03 to match
   (`runs/release-1.1.rst`). It does not time the typical corner, which
@@ -187,7 +191,8 @@ command's timing is the flat timing of the block.
 
 The test command is `make ci`, which `.ci/run` calls after installing the
 Debian packages it needs. It runs the model's self-test and the sign-off
-command's function checks (lock, design, bench, coverage, mutants) beside the
+command's function checks (lock, design, bench, coverage, mutants) and the
+unit clock rules beside the
 flow at full size through GDS, the sign-off command's early checks on the
 placed design, its layout and timing checks on the routed one, the
 equivalence proofs of the last netlist, the hand-off views and their
@@ -212,6 +217,7 @@ runs at the landed speed.
 | `make equivalence` | proves the synthesized netlist equal to the RTL and the final netlist equal to the synthesized one |
 | `make xcheck`, `make scan-flush` | four-state start of the RTL (control outputs, every clock gate's enable and gated clock), scan shift through every chain of the routed netlist |
 | `make scan-capture` | one capture pulse after a shift on the routed netlist: gates with their enable low hold their flops, gates with it high load them |
+| `make unit-clocks` | the locked bench's ten runs in Verilator with a checker of the specification's unit clock rules bound into the scheduler (`test-unit-clocks`: mutants 7 and 103 must break them) |
 | `make enable-groups` | the flops behind a hold multiplexer in a synthesized netlist, grouped by enable with their load fraction in the sign-off workload (`runs/register-enables.rst`) |
 | `make views` | the hand-off views in `build/views`: GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF, and an SDC for each mode |
 | `make update-views` | copies the built LEF and Liberty into `views/`, where sign-off compares them with a rebuild |
@@ -230,7 +236,8 @@ The project needs the installed `signoff` command, which is its sign-off:
 only a run that ends in SIGNOFF PASS is signed off. Synthesis, placement and
 routing, simulation and equivalence checking use the tools named in
 `tools/README.rst`, with their versions and the step each one runs. Open
-tools do the rest: Verilator for the bench, OpenROAD for pictures, KLayout for
+tools do the rest: Verilator for the bench, the unit clock rules and the
+mutant runs by hand, OpenROAD for pictures, KLayout for
 the GDS and the density measure. The process kit is IHP SG13G2 from the
 installed PDK.
 
