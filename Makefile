@@ -547,9 +547,9 @@ test-enable-groups: checks/enable_groups.py
 	@tail -n 1 $(CHECK_DIR)/enable_groups/bad.log
 	@echo "enable-groups failed the activity without flop outputs, as it must"
 
-# unit clock rules of the specification (Clocks and resets, Early stop) on the locked bench's ten runs, with a
-# checker bound into the scheduler (tests/unit_clocks); mutants 7 and 103 of the release 1.1 draw,
-# which the bench alone does not see, must break them
+# unit clock rules of the specification (Clocks and resets, Early stop) on the locked bench's ten
+# runs, with a checker bound into the scheduler (tests/unit_clocks); mutants 7 and 103 of the
+# release 1.1 draw, which the bench alone does not see, must break them
 .PHONY: unit-clocks test-unit-clocks
 
 unit-clocks: checks/unit_clocks.py tests/unit_clocks/tdec_unit_clock_check.sv

@@ -113,17 +113,18 @@ sign-off check, not as proved equivalent.
 A better test beside the bench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Mutants 7 and 103 change when units are clocked, which the ports don't
-show. ``make unit-clocks`` runs the locked bench unchanged, all ten runs, in
+Mutants 7 and 103 change when units are clocked, which the ports don't show.
+``make unit-clocks`` runs the locked bench unchanged, all ten runs, in
 Verilator, with a checker bound into the scheduler
 (``tests/unit_clocks/tdec_unit_clock_check.sv``) that holds two rules of the
-specification (sections "Clocks and resets" and "Early stop"): once the scheduler has been idle for more
-than four cycles with the crossbar, the engines, the early-stop unit and its
-output stage not busy, the clock enables of the crossbar, the engines and
-the early-stop unit are low outside configuration loads; and while a block
-starts (SETUP to CANCEL) with no engine busy, no engine clock enable is high.
-On the design at f942c39 every run passes the bench and breaks neither rule
-(86,050 idle cycles and 29,714 start cycles checked)::
+specification (sections "Clocks and resets" and "Early stop"): once the
+scheduler has been idle for more than four cycles with the crossbar, the
+engines, the early-stop unit and its output stage not busy, the clock
+enables of the crossbar, the engines and the early-stop unit are low outside
+configuration loads; and while a block starts (SETUP to CANCEL) with no
+engine busy, no engine clock enable is high. On the design at f942c39 every
+run passes the bench and breaks neither rule (86,050 idle cycles and 29,714
+start cycles checked)::
 
     run                  idle checked  broken  start checked  broken
     test=resets,seed=3          50579       0          16948       0
