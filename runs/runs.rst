@@ -64,6 +64,9 @@ trial 3                                                                         
 mutant survivors      cb57c52  RTL bench   --      --     --      --        --   survivors 7,
 of 1.1, by hand                                                                  15, 30, 103
                                                                                  equal at ports
+unit clock rules      1efa1a9  RTL bench   --      --     --      --        --   10 runs pass;
+                                                                                 mutants 7, 103
+                                                                                 break the rules
 ====================  =======  ==========  ======  =====  ======  ========  ===  ==============
 
 The synthesis slack is the synthesis tool's own estimate of the layout. The
@@ -73,7 +76,8 @@ register-enables row measures the release netlist with the sign-off workload's
 activity and estimates the power of register clock gating. The
 clock-gate-leaves rows are layout trials of register gates as leaf drivers of
 the clock tree, none adopted (``clock-gate-leaves.rst``). The mutant row
-runs the bench by hand on the release 1.1 draw's survivors (``mutants.rst``).
+runs the bench by hand on the release 1.1 draw's survivors, and the unit
+clock row runs it with the unit clock checker (both in ``mutants.rst``).
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run,
 as written by ``signoff run --record``; the record check compares later runs
 with it.
