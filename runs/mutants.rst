@@ -122,9 +122,9 @@ scheduler has been idle for more than four cycles with the crossbar, the
 engines, the early-stop unit and its output stage not busy, the clock
 enables of the crossbar, the engines and the early-stop unit are low outside
 configuration loads; and while a block starts (SETUP to CANCEL) with no
-engine busy, no engine clock enable is high. At 1efa1a9 (design of ca33a1e) every
-run passes the bench and breaks neither rule (86,050 idle cycles and 29,714
-start cycles checked)::
+engine busy, no engine clock enable is high. At 1efa1a9 (design of ca33a1e)
+every run passes the bench and breaks neither rule (86,050 idle cycles and
+29,714 start cycles checked)::
 
     run                  idle checked  broken  start checked  broken
     test=resets,seed=3          50579       0          16948       0
