@@ -146,7 +146,8 @@ end with ``apb_pslverr``.
 =======  ===========  ======  ====================================  ===========
 address  name         access  fields                                reset
 =======  ===========  ======  ====================================  ===========
-0x000    ID           R       31:0 identifier 0x7DEC0100            0x7DEC0100
+0x000    ID           R       31:16 design 0x7DEC, 15:8 release,    0x7DEC0102
+                              7:0 register map revision
 0x004    COMMAND      W       1:0 command: 1 START, 2 STOP          (write
                                                                     only)
 0x008    BLOCK_SIZE   RW      11:0 K                                2,560
@@ -154,8 +155,8 @@ address  name         access  fields                                reset
                                                                     f2 = 80
 0x010    REPETITION   RW      15:0 E, values per repetition         3,040
 0x014    ITERATIONS   RW      3:0 iteration limit, 1 to 8           8
-0x018    CHECKPOINT   RW      23:0 checkpoint, in accepted beats    0
-                              (a write arms it)
+0x018    CHECKPOINT   RW      23:0 checkpoint, in accepted beats,   0
+                              24 ACCEPT_ZERO (a write arms both)
 0x020    STATUS       R       see below
 0x024    BEATS        R       23:0 beats accepted in this block
 0x028    SNAPSHOT     R       23:0 beat count of the last snapshot
@@ -189,7 +190,14 @@ bit  name              meaning
 9    command_refused   the last START was refused: a block was active
 10   core_reset        the core is in reset
 11   streaming         decoded beats are waiting or streaming on m_dec
+12   zero              the last decode had a zero pass (release 1.2)
 ===  ================  =====================================================
+
+The ID register reads 0x7DEC0100 in releases 1.0 and 1.1 and 0x7DEC0102 in
+release 1.2. Its revision field (bits 7:0) changes with the register map:
+0 for releases 1.0 and 1.1, 2 for release 1.2, which adds ACCEPT_ZERO and
+STATUS.zero. In release 1.1 bit 24 of CHECKPOINT and bit 12 of STATUS read
+0.
 
 Status registers other than bit 7 are copies sent from the core. A copy is at
 most 1 us old, and is sent again after an APB reset; until the first copy
@@ -232,7 +240,12 @@ STOP
   accepted and has no effect but to clear ``stop_req``.
 
 CHECKPOINT
-  Arms a checkpoint at the written beat count, replacing one still armed.
+  Arms a checkpoint at the written beat count, with the written
+  ACCEPT_ZERO, replacing the count and flag of one still armed. The flag
+  applies to the decode that this checkpoint's snapshot starts, and the
+  flag of a decode already running is kept (release 1.2). Software writes
+  ACCEPT_ZERO = 0 on checkpoints before the last repetition has been
+  combined and 1 on the checkpoint after it (specification, Early stop).
   The snapshot is taken at the first beat boundary at which the count of
   accepted beats is at or above the value, so a value already passed fires at
   once and sets STATUS.late. SNAPSHOT reports the beat count used. A
@@ -261,7 +274,10 @@ After a copy with at least one non-zero value, a decode starts. A decode ends
 in one of three ways:
 
 * pass: ``stop_req`` and STATUS.passed rise, the block ends (the input
-  discards), and the decoded beats stream out on ``m_dec``,
+  discards), and the decoded beats stream out on ``m_dec``. In release 1.2
+  a zero pass (all K decoded bits 0) passes only in a decode whose
+  checkpoint was written with ACCEPT_ZERO = 1. Otherwise it counts as a
+  failed CRC, and STATUS.zero is set either way,
 * failure after the iteration limit: STATUS.failed rises, combining continues
   and the decoder waits for the next checkpoint,
 * a checkpoint fires: the decode is abandoned, DECODE counts it, and the new
@@ -320,6 +336,28 @@ beats while no block is active              Accepted, discarded and counted.
 decoded stream backpressure                 Beats wait; nothing is lost.
 two checkpoint writes before a snapshot     The later value replaces the
                                             earlier.
+zero pass and a snapshot in one cycle       The snapshot wins: the result is
+(flag 0)                                    not counted as a failure,
+                                            STATUS.zero and failed are 0, and
+                                            the copy starts.
+zero pass and a snapshot in one cycle       The pass wins, as any pass does:
+(flag 1)                                    no copy starts, the block ends,
+                                            and STATUS.zero and passed are 1.
+checkpoint with ACCEPT_ZERO written while   The count and the flag of the
+another is armed                            later write replace both of the
+                                            earlier; the running decode keeps
+                                            its own flag.
+STOP during a decode whose flag is 1        The decode is abandoned and the
+                                            armed checkpoint is dropped with
+                                            its flag; STATUS.zero keeps its
+                                            value, as failed does.
+``rst_n`` alone during a decode whose flag  The core's flags and STATUS.zero
+is 1                                        return to 0; CHECKPOINT keeps its
+                                            value.
+``apb_presetn`` alone during a decode       CHECKPOINT returns to 0; the
+whose flag is 1                             decode keeps its flag, and an
+                                            armed checkpoint keeps its count
+                                            and flag.
 ==========================================  ===================================
 
 Resets
@@ -340,7 +378,9 @@ behind it is in reset.
   whether or not the core had begun it, so the handshake always completes and
   software issues the command again. After the
   release ``s_soft_tready`` rises within 4 cycles, and beats are discarded as
-  with no block active.
+  with no block active. In release 1.2 the armed checkpoint's flag, the
+  running decode's flag and STATUS.zero return to 0, while CHECKPOINT keeps
+  its count and ACCEPT_ZERO.
 
 ``axi_aresetn`` alone
   Both slices are empty and every valid and ready output of the pass-through
@@ -353,6 +393,9 @@ behind it is in reset.
   reset: a running decode finishes with the configuration it captured at
   START, and a command whose request was raised before the APB reset is
   executed with the held configuration or not at all, never with a mixture.
+  In release 1.2 CHECKPOINT returns to 0, ACCEPT_ZERO included, while a
+  running decode keeps its flag, an armed checkpoint keeps its count and
+  flag, and a held checkpoint command carries its own count and flag.
 
 In test mode (``test_mode`` = 1) every reset is taken from its port directly,
 bypassing the synchronizer.

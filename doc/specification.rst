@@ -294,12 +294,60 @@ no received information. Such a checkpoint is counted as empty and no decode
 is started; the decoder waits for the next checkpoint. A transport block of
 all zeros still decodes, because its soft values are not zero.
 
-The all-zero word passes CRC-24A. A copy that holds only a few non-zero
-values can therefore decode to all zeros and pass in the first iteration,
-which ends the block with false bits. The model shows this with a single
-non-zero value in an empty buffer, and with a checkpoint at beat 1 of
-K = 40. Software must not set a checkpoint before a useful share of the first
-repetition has arrived; the design has no guard against it.
+The all-zero word is a codeword and passes CRC-24A. A copy that holds only
+a few non-zero values can therefore decode to all zeros and pass in the
+first iteration. In release 1.1 this raises ``stop_req``, the radio stops
+receiving repetitions, and the block ends with false bits. The model shows
+this with a single non-zero value in an empty buffer, and with a checkpoint
+at beat 1 of K = 40.
+
+Release 1.2 guards against it. While the CRC of an iteration is computed,
+the early-stop unit also records whether any of the K hard decisions is 1.
+It reads exactly the words that the CRC reads, so bits of the array beyond
+K, left by an earlier and longer block, never count. The record is cleared
+when each CRC computation starts. A CRC pass in which all K bits are 0 is a
+zero pass.
+
+Each checkpoint carries a flag, ACCEPT_ZERO (bit 24 of CHECKPOINT), which is
+armed with its beat count and applies to the decode that its snapshot
+starts. A checkpoint armed while another is armed replaces both its count
+and its flag, and arming a checkpoint never changes the flag of the decode
+already running. A CRC result that counts is accepted when the CRC passes
+and either the pass is not a zero pass or the decode's flag is 1:
+
+=============  =========  ==============================================
+CRC            flag       outcome of the iteration
+=============  =========  ==============================================
+fails          either     failure, as in release 1.1
+passes, not    either     pass, as in release 1.1
+zero
+zero pass      0          failure: the decode goes on to its next
+                          iteration, and after the iteration limit it
+                          has failed (no ``stop_req``, no stream,
+                          combining continues, the decoder waits for the
+                          next checkpoint)
+zero pass      1          pass, as in release 1.1
+=============  =========  ==============================================
+
+A later iteration whose pass is not a zero pass passes as usual. With the
+flag at 1 the outcome of the decode, ``stop_req``, the stream, the CRC
+register, DECODE and every status bit of release 1.1 are as in release 1.1.
+
+STATUS.zero is 1 when the last decode had at least one zero pass, accepted
+or not. It is set only by a CRC result that counts (not by the CRC of an
+abandoned decode), and cleared by the events that clear STATUS.failed:
+START, a snapshot that the scheduler takes and the abandon of a decode. Where
+a set and a clear fall in one cycle, the clear wins, as a snapshot wins over
+a failure. A pass and a snapshot in one cycle leave the snapshot untaken, as
+in release 1.1, so a zero pass accepted in that cycle sets STATUS.zero.
+
+Software leaves ACCEPT_ZERO at 0 on early checkpoints and sets it on the
+checkpoint after the last repetition. By then every repetition has been
+combined, and a zero pass is as credible as any other pass, so a transport
+block of all zeros still decodes and streams out. What remains is a zero
+pass at that last checkpoint with too little signal, which the CRC cannot
+tell from a true all-zero block. Software that sets ACCEPT_ZERO earlier
+takes the risk of release 1.1 again.
 
 Units
 -----
@@ -449,10 +497,14 @@ Register gating follows one rule, built into ``tdec_gated_register``:
 * A group wider than eight flops is split evenly into parts of at most eight,
   each with its own gate and the same enable (an 18-bit buffer row is three
   parts of six). A gate then drives at most eight clock pins, the kit's
-  fanout limit. In the layout of release 1.1 the tree builder puts one
-  buffer between each register gate and its flops, so the gate is a level
-  of the tree above a leaf buffer; a gate as the leaf driver itself is open
-  (release 1.1 record, "Open").
+  fanout limit.
+* One clock buffer stands between each register gate and its flops, and the
+  tree builder sees the gate's delay above it. The kit's only clock gate
+  with a test input (``sg13g2_slgcp_1``) has drive strength 1. With each
+  gate driving its flops directly, the clock edge at the flops reached the
+  limit and the skew grew (runs/clock-gate-leaves.rst). In each unit, flops
+  behind register gates and flops on leaf buffers keep release 1.0's skew
+  of 0.221 ns on the routed layout (``make check-clock-spread``).
 * A synchronous clear or load that acts while the group's enable is low is
   part of the gate's enable, so that a gated register still clears on a
   flush, a new block or a checkpoint.
