@@ -46,7 +46,7 @@ dd3bd0d (`runs/release-1.0.rst`), except where the last column says otherwise.
 | scan | full, balanced chains, capture through the gates | 16 chains (1,791 to 1,792 and 344 flops), shift and capture checked on the final netlist | shift checked | `make scan-flush`, `make scan-capture` |
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built by `make views`, LEF and Liberty equal to a rebuild, read back within 0.023 ns on inputs and 0.010 ns on outputs | read back within 0.017 ns | sign-off rebuilt check, `make check-views` |
 | skew between gated and buffered flops of a unit | release 1.0's 0.221 ns (plan) | 0.221 ns (0.22096, combining buffer) slow, 0.075 ns fast; sign-off's extraction 0.216 ns | -- | `make check-clock-spread` (CI dry run at 7e56e45, layout byte-equal to the release's) |
-| register gate as a leaf driver, no tree below it | plan | **open**: one buffer below each of the 2,735 register gates | -- | `runs/clock-gate-leaves.rst`, `signoff/pending` |
+| clock buffers below a register gate | plan: one buffer, held by the skew between gated and buffered flops | one buffer below each of the 2,735 register gates | -- | `make check-clock-spread`; three trials without it in `runs/clock-gate-leaves.rst` |
 | release run | `signoff run --release` passes | SIGNOFF PASS, 31 passed | 31 passed | sign-off command |
 | CI time | 30 minutes | 21 min 36 s (landed, 445f432) | 27 min 53 s | CI |
 
@@ -94,9 +94,9 @@ machine, one release 1.1 sign-off ran out of memory.
   passed, the lock compared) and the own checks passed after 1 h 52 min. Its
   recorded figures and views are byte-equal to those of release 1.0, and its
   GDS differs only in time stamps.
-- `signoff/pending` holds one row of the project's own: the plan's register
-  gate as a leaf driver of the clock tree, which release 1.1 does not meet
-  (below).
+- `signoff/pending` is empty. Release 1.1 listed the plan's register gate as
+  a leaf driver of the clock tree there. The plan now accepts one clock
+  buffer between a register gate and its flops (below).
 
 Closed:
 
@@ -104,8 +104,12 @@ Closed:
   on the synthesized and final netlists, with coverage and mutants above
   their bars; both latency bounds are measured in the bench. The locked
   testbench passes unchanged on release 1.1.
-- Register clock gating: 2,735 register gates below the 8 unit gates, every
-  gate's test pin on `scan_en`, gating checks timed in both modes at every
+- Register clock gating: 2,735 register gates below the 8 unit gates, each
+  driving its flops through one clock buffer (the plan's rule since its
+  correction after release 1.1: the kit's only clock gate with a test input
+  has drive strength 1, and three trials in which the gates drove their
+  flops directly left the clock edge at its limit, in
+  `runs/clock-gate-leaves.rst`), every gate's test pin on `scan_en`, gating checks timed in both modes at every
   corner with no enable excepted, and in each unit the skew between flops
   behind register gates and flops on leaf buffers within release 1.0's
   0.221 ns on the routed layout (the combining buffer on the limit, 0.22096
@@ -156,16 +160,6 @@ Open, or only estimated:
   straps are not placed yet.
 - The SRAMs are the kit's macros, taken with their own layout and models;
   their insides are not checked here.
-- The plan has each register gate drive its flops as a leaf driver, with no
-  tree below it. The tree builder put one buffer below each of the 2,735
-  register gates, and that buffer drives the flops. Three layout trials of
-  gates as leaf drivers did not serve (`runs/clock-gate-leaves.rst`): the
-  best, with each gate's flops clustered in placement, met it for every
-  gate but brought the slowest clock-pin edge at typical to 148.9 ps of the
-  150 ps limit, two scan-enable pins over 0.6 ns, and setup down by 83 ps.
-  The kit's only clock gate with a test enable has drive strength 1, and
-  eight flops' clock pins are most of its load. The row stays in
-  `signoff/pending`.
 - The whole clock's sign-off skew is 0.270 ns against 0.221 ns at release
   1.0; the extremes are the register slices' and the scheduler's earliest
   flops and the combining buffer's read-data capture registers. It is
