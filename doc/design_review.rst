@@ -6,8 +6,10 @@ requirements and the plan. Each finding below was shown with a concrete
 failing case. The table keeps the case, its severity, the fix taken into the
 specification, and the bench run (``+test=NAME``) or flow run that covers it.
 Findings D12 to D16 come from a second review of the plan against the
-specification, and D17 to D19 from a review of register clock gating for
-release 1.1.
+specification, D17 to D19 from a review of register clock gating for
+release 1.1, and D20 to D23 from a review of the zero-word guard of release
+1.2 and its ECO method. The release 1.2 runs are in the bench patch of
+``eco/`` and run with the sign-off configuration ``tdec_eco``.
 
 .. list-table::
    :header-rows: 1
@@ -171,3 +173,63 @@ release 1.1.
      - ``make scan-flush`` (shift through every chain of the final netlist)
        and ``make scan-capture`` (a gate with its enable low holds its flops,
        one with its enable high loads them)
+   * - D20
+     - At K = 2,560 with a transport block of all zeros, every repetition
+       arrives, and a guard bit captured only at START is 0. Each
+       checkpoint decodes to the zero word, is rejected, and fails after
+       eight iterations, so ``stop_req`` never rises and software cannot
+       accept the block, because only START captures the bit and START
+       clears the buffer.
+     - medium
+     - ACCEPT_ZERO is bit 24 of CHECKPOINT, carried with each checkpoint
+       command and applied to the decode that its snapshot starts; software
+       sets it on the checkpoint after the last repetition.
+     - ``zero_guard``: the all-zero block ``zero_block`` is rejected at two
+       early checkpoints and passes and streams zeros at the last one,
+       written with ACCEPT_ZERO = 1; ``zero_control``: the flag of a later
+       checkpoint write replaces the earlier, arming during a decode leaves
+       the running decode's flag alone
+   * - D21
+     - The pass rule and STATUS.zero need new nets from the early-stop unit
+       to the scheduler and the APB slave, several hundred micrometres long.
+       Cells copied from synthesis are mostly of size 1, and an
+       ``sg13g2_a21oi_1`` reaches the 0.6 ns transition limit at about
+       45 fF at the slow corner, so without repair the electrical check
+       fails.
+     - medium
+     - The new nets get their own repair of transition, capacitance,
+       fanout, setup and hold, with buffers and sizes on new cells only,
+       legalized with every other cell fixed; the cell goals allow for the
+       buffers.
+     - the ECO stage's repair (``runs/eco.rst``) and the sign-off
+       electrical and slack checks of ``tdec_eco``
+   * - D22
+     - An incremental detailed route also moves neighbouring wires and clock
+       trunks, whatever is marked fixed, and its run time grows with the
+       block. A goal on rerouted nets taken from synthesis fails, and moved
+       trunks put the combining buffer's skew (0.22096 ns against 0.221 ns)
+       and the hold margin (+0.043 ns) at risk.
+     - medium
+     - The ECO records the nets rerouted and the route time, and measures
+       clock spread, skew and hold again; where the router disturbs them, the
+       changed nets are routed with every other net held as special wiring.
+     - the ECO record (``runs/eco.rst``), ``make check-clock-spread`` on the
+       ECO database, and the sign-off slack and ``[frozen]`` checks of
+       ``tdec_eco``
+   * - D23
+     - ``passed`` is cleared only by START while ``failed`` is also cleared
+       by a snapshot and an abandon, so after a failed decode with a zero
+       pass, a snapshot and a passing decode, "cleared when passed and
+       failed are" gives STATUS.zero as 1 or 0, and a zero pass in the cycle
+       of a snapshot has no stated outcome. "ACCEPT_ZERO = 1 behaves exactly
+       as release 1.1" is not true of STATUS.zero, ID and the new field.
+     - low
+     - STATUS.zero is set only by a CRC result that counts and cleared on
+       the events that clear ``failed``, the clear winning in a shared
+       cycle. ACCEPT_ZERO = 1 matches release 1.1 in the outcome,
+       ``stop_req``, the stream and the release 1.1 status bits.
+     - ``zero_guard``: STATUS.zero is 0 after the snapshot and after the
+       passing decode, and a sweep of the snapshot cycle by cycle across
+       the CRC result finds the shared cycle from the ports alone (no
+       abandon counted, no failure pulse) and reads STATUS.zero = 0 there;
+       with ACCEPT_ZERO = 1 the same sweep shows the pass winning

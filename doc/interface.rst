@@ -336,10 +336,11 @@ beats while no block is active              Accepted, discarded and counted.
 decoded stream backpressure                 Beats wait; nothing is lost.
 two checkpoint writes before a snapshot     The later value replaces the
                                             earlier.
-zero pass and a snapshot in one cycle       The snapshot wins: the result is
-(flag 0)                                    not counted as a failure,
-                                            STATUS.zero and failed are 0, and
-                                            the copy starts.
+zero pass and a snapshot in one cycle       The snapshot wins, as over a
+(flag 0)                                    failure: STATUS.zero and failed
+                                            are 0 and the copy starts. DECODE
+                                            counts the decode as abandoned
+                                            unless its iterations were spent.
 zero pass and a snapshot in one cycle       The pass wins, as any pass does:
 (flag 1)                                    no copy starts, the block ends,
                                             and STATUS.zero and passed are 1.
