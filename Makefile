@@ -297,7 +297,7 @@ test-equivalence: $(SYNTH_NETLIST) $(CHECK_DIR)/netlist/$(EQUIVALENCE_STAGE).v
 
 # four-state start of the RTL: no control output unknown once the resets have acted
 XCHECK_FILES = $(STDCELL_MODELS) $(SRAM_MODELS) $(RTL_FILES) tests/xcheck/tdec_xcheck_tb.sv \
-               tests/xcheck/tdec_gate_watch.sv
+               tests/xcheck/tdec_gate_watch.sv $(XCHECK_EXTRA)
 xcheck:
 	@mkdir -p $(CHECK_DIR)/xcheck
 	@$(call timed,xcheck) $(call simulate,tdec_xcheck_tb,$(XCHECK_FILES)) > $(CHECK_DIR)/xcheck/xcheck.log 2>&1; \
@@ -627,3 +627,63 @@ signoff-run: power-sources
 # configuration includes them)
 power-sources: $(FLOW_DIR)/final.def
 	python3 flow/power_sources.py $< signoff/tdec.power.toml
+
+# release 1.2: the functional ECO on the routed database of release 1.1
+include flow/eco.mk
+include flow/eco_route.mk
+
+# release 1.2 sign-off and own checks: the own checks of release 1.1 run again on the ECO database,
+# netlist and patched RTL, in a make of their own whose folders point into the ECO's build; the ECO
+# stages' databases are taken as made (-o), so that the release 1.1 stage rules never run there
+ECO_CHECK_DIR = $(ECO_DIR)/checks
+ECO_VIEWS_DIR = $(ECO_DIR)/views
+ECO_SCAN_REPORT = $(ECO_FLOW_DIR)/reports/1_insert_scan.rpt
+ECO_SIGNOFF_OUT = $(SIGNOFF_OUT)/tdec_eco
+ECO_CHECK_MAKE = $(MAKE) -o $(ECO_FLOW_DIR)/final.odb -o $(ECO_FLOW_DIR)/final.gds -o $(ECO_NETLIST) \
+                 FLOW_DIR=$(ECO_FLOW_DIR) SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_DIR=$(ECO_SRC)/rtl CHECK_DIR=$(ECO_CHECK_DIR) \
+                 VIEWS_DIR=$(ECO_VIEWS_DIR) SCAN_REPORT=$(ECO_SCAN_REPORT) SIGNOFF_REPORT=$(ECO_SIGNOFF_OUT)/report.json \
+                 SHIFT_FEED_POINTS=signoff/tdec_eco.power.toml XCHECK_EXTRA=tests/xcheck/tdec_zero_watch.sv
+.PHONY: eco-views eco-update-views eco-power-sources eco-signoff-run eco-own-checks eco-check-layout
+
+eco-views: $(ECO_FLOW_DIR)/final.odb
+	$(ECO_CHECK_MAKE) views
+
+eco-update-views: eco-views
+	@mkdir -p views/eco
+	cp $(ECO_VIEWS_DIR)/$(DESIGN_NAME).lef $(ECO_VIEWS_DIR)/$(DESIGN_NAME)_$(SLOW_CORNER).lib \
+	  $(ECO_VIEWS_DIR)/$(DESIGN_NAME)_$(FAST_CORNER).lib views/eco/
+
+eco-power-sources: $(ECO_FLOW_DIR)/final.odb
+	python3 flow/power_sources.py $(ECO_FLOW_DIR)/final.def signoff/tdec_eco.power.toml
+
+eco-signoff-run: eco-power-sources
+	signoff run signoff/tdec_eco.toml -j $(SIGNOFF_JOBS) --record --out $(ECO_SIGNOFF_OUT)
+
+# the floorplan and scan targets of the placed release 1.1 design, held against the ECO database
+eco-check-layout: $(ECO_FLOW_DIR)/final.odb
+	@CHECK_START_DB=$(FLOW_DIR)/3_scan_swap.odb CHECK_DB=$(ECO_FLOW_DIR)/final.odb $(LAYOUT_RUN) flow/check_layout.tcl
+
+# the zero record of the early-stop unit, given an unknown reset value, must fail the four-state start
+XCHECK_ZERO_FAULT = $(RTL_DIR)/tdec_early_stop.sv
+XCHECK_ZERO_FILES = $(patsubst $(XCHECK_ZERO_FAULT),$(CHECK_DIR)/xcheck/$(notdir $(XCHECK_ZERO_FAULT)),$(XCHECK_FILES))
+.PHONY: test-xcheck-zero
+test-xcheck-zero:
+	@mkdir -p $(CHECK_DIR)/xcheck
+	@sed -f tests/xcheck/unreset_zero_record.sed $(XCHECK_ZERO_FAULT) > $(CHECK_DIR)/xcheck/$(notdir $(XCHECK_ZERO_FAULT))
+	@! cmp -s $(XCHECK_ZERO_FAULT) $(CHECK_DIR)/xcheck/$(notdir $(XCHECK_ZERO_FAULT)) || \
+	  { echo "test-xcheck-zero: $(XCHECK_ZERO_FAULT) was not changed"; exit 1; }
+	@if $(call simulate,tdec_xcheck_tb,$(XCHECK_ZERO_FILES)) > $(CHECK_DIR)/xcheck/zero.log 2>&1; then \
+	  echo "xcheck passed a zero record without reset"; exit 1; fi
+	@grep -h "^XCHECK unknown zero-word guard" $(CHECK_DIR)/xcheck/zero.log | head -n 2
+	@grep -h "XCHECK FAIL" $(CHECK_DIR)/xcheck/zero.log
+	@echo "xcheck failed the run with the zero record left without reset, as it must"
+
+eco-own-checks: $(ECO_FLOW_DIR)/final.odb $(ECO_NETLIST)
+	$(MAKE) eco-check-layout
+	$(ECO_CHECK_MAKE) equivalence test-equivalence
+	$(ECO_CHECK_MAKE) check-fanout check-clock-spread test-check-clock-spread THREADS=$(CHECK_THREADS)
+	$(ECO_CHECK_MAKE) views check-views test-check-views THREADS=$(CHECK_THREADS)
+	$(ECO_CHECK_MAKE) xcheck test-xcheck test-xcheck-zero
+	$(ECO_CHECK_MAKE) scan-flush test-scan-flush
+	$(ECO_CHECK_MAKE) scan-capture test-scan-capture
+	$(ECO_CHECK_MAKE) shift-power test-shift-power

@@ -351,7 +351,9 @@ another is armed                            later write replace both of the
 STOP during a decode whose flag is 1        The decode is abandoned and the
                                             armed checkpoint is dropped with
                                             its flag; STATUS.zero keeps its
-                                            value, as failed does.
+                                            value, as failed does, also
+                                            where the STOP meets a CRC
+                                            result.
 ``rst_n`` alone during a decode whose flag  The core's flags and STATUS.zero
 is 1                                        return to 0; CHECKPOINT keeps its
                                             value.

@@ -1,0 +1,1 @@
+0,/crc_nonzero <= 1'b0;/s//crc_nonzero <= 1'bx;/
