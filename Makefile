@@ -582,11 +582,14 @@ ci-function:
 	python3 -m model.selftest
 	signoff run signoff/tdec.toml --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_JOBS) --out $(SIGNOFF_OUT)/ci-function
 	$(MAKE) unit-clocks test-unit-clocks
+	$(MAKE) eco-source
+	signoff run signoff/tdec_eco.toml --only lock,design,bench -j $(CI_FUNCTION_JOBS) --out $(SIGNOFF_OUT)/ci-eco-function
 
 ci-layout:
 	$(MAKE) place
 	$(MAKE) -j 2 --output-sync=target ci-early gds SIGNOFF_JOBS=$(CI_EARLY_JOBS)
 	$(MAKE) -j 2 --output-sync=target ci-routed own-checks SIGNOFF_JOBS=$(CI_ROUTED_JOBS)
+	$(MAKE) eco-gds
 
 ci-early: $(FLOW_DIR)/4_place.def
 	signoff run signoff/tdec.toml --early $(FLOW_DIR)/4_place.def -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci-early
@@ -612,13 +615,18 @@ layout-checks:
 	$(MAKE) shift-power test-shift-power
 
 # every level from a clean build to GDS and the hand-off views, then the whole sign-off with its
-# figures recorded in runs/signoff.csv, and the project's own checks
+# figures recorded in runs/signoff.csv, and the project's own checks; then the same for the ECO of
+# release 1.2 on that build
 signoff:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(CHECK_DIR) $(VIEWS_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(CHECK_DIR) $(VIEWS_DIR) $(ECO_DIR)
 	$(MAKE) gds
 	$(MAKE) views
 	$(MAKE) signoff-run
 	$(MAKE) own-checks
+	$(MAKE) eco-gds
+	$(MAKE) eco-views
+	$(MAKE) eco-signoff-run
+	$(MAKE) eco-own-checks
 
 signoff-run: power-sources
 	signoff run signoff/tdec.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/tdec

@@ -64,6 +64,43 @@ The test program changes in three ways.
   patterns must be generated again from the release 1.1 netlist and chain
   report.
 
+Changes in release 1.2
+----------------------
+
+Release 1.2 adds the zero-word guard (specification, Early stop and Release
+1.2) as an ECO on the layout of release 1.1. Pins, outline, supply and the
+timing arcs of the models are unchanged: the LEF is byte-equal to that of
+release 1.1, and the Liberty models have the same pins and arcs, with values
+that differ by the measured delays. Software and test see the following.
+
+============================  ========================  ========================
+item                          release 1.1               release 1.2
+============================  ========================  ========================
+ID register                   0x7DEC0100                0x7DEC0102 (register
+                                                        map revision 2)
+CHECKPOINT                    23:0 beat count           23:0 beat count, 24
+                                                        ACCEPT_ZERO
+STATUS                        bits 11:0                 bit 12 zero added
+insertion, slow corner        2.2479 ns (``clk``),      2.2490 ns (``clk``),
+                              0.6979 ns (``apb_pclk``)  0.7028 ns (``apb_pclk``)
+insertion, fast corner        1.0130 ns (``clk``),      1.0134 ns (``clk``),
+                              0.3014 ns (``apb_pclk``)  0.3032 ns (``apb_pclk``)
+core chains                   1,791 or 1,792 flops      1,791 to 1,793 flops
+apb_pclk chain                344 flops                 347 flops
+flops in the chains           27,214                    27,225
+============================  ========================  ========================
+
+Software writes ACCEPT_ZERO = 0 with every checkpoint before the last
+repetition of a block has been combined, and 1 with the checkpoint after
+it. A zero pass at an early checkpoint is then rejected (STATUS.zero reads 1
+and the decode goes on), so a checkpoint set too early no longer ends the
+block with false bits, while a transport block of all zeros still passes at
+its last checkpoint. Software that reads ID can tell the two releases apart
+by bits 7:0.
+
+The new flops are in the chains, so test patterns must be generated again
+from the release 1.2 netlist and chain report.
+
 Outline and pins
 ----------------
 

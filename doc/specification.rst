@@ -690,3 +690,23 @@ are behind a register gate and 4,013 have a multiplexer in front, 144 of
 them both (the add-compare-select of state 7 in each engine). At the start of
 placement the cells cover 2.591 mm2, which gives the outline of the Floorplan
 section.
+
+
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 adds the zero-word guard (Early stop) as a functional ECO on the
+routed layout of release 1.1. The RTL, constraints, synthesis script and
+layout scripts of release 1.1 stay as they are, and make rebuilds its
+database. The change is a patch in ``eco/`` that make applies to a copy of
+the RTL, the model and the testbench. A scripted stage copies the cones of
+the changed and new registers of the patched synthesis into the routed
+database, removes the gates left without load, places and legalizes the new
+cells with every other cell fixed, stitches the new scan flops into chains of
+their clock, repairs the new nets and routes them again (runs/eco.rst).
+
+Ports, pins, outline, memories, the schedule, every latency, the gated
+registers and their gates are those of release 1.1. The patch adds 11 flops,
+each with a multiplexer, and no gated register. The ID register reads
+0x7DEC0102. Sign-off of the ECO runs with its own configuration
+(``signoff/tdec_eco.toml``) under the same limits as release 1.1.

@@ -67,6 +67,15 @@ of 1.1, by hand                                                                 
 unit clock rules      1efa1a9  RTL bench   --      --     --      --        --   10 runs pass;
                                                                                  mutants 7, 103
                                                                                  break the rules
+eco, first leaf       (trial)  ECO GDS     +0.512  0.000  +0.043  0         0    new flops on
+choice                                                                           gate leaves;
+                                                                                 spread 0.348
+eco                   2c86d69  ECO GDS     +0.528  0.000  +0.043  0         0    283 cells
+                                                                                 added, 62
+                                                                                 removed
+release-1.2, partial  2c86d69  sign-off    --      --     --      --        --   22 checks
+                                                                                 passed, run not
+                                                                                 ended
 ====================  =======  ==========  ======  =====  ======  ========  ===  ==============
 
 The synthesis slack is the synthesis tool's own estimate of the layout. The
@@ -78,6 +87,9 @@ clock-gate-leaves rows are layout trials of register gates as leaf drivers of
 the clock tree, none adopted (``clock-gate-leaves.rst``). The mutant row
 runs the bench by hand on the release 1.1 draw's survivors, and the unit
 clock row runs it with the unit clock checker (both in ``mutants.rst``).
+The eco rows are runs of the release 1.2 ECO stage on the release 1.1
+database (``eco.rst``), with the flow's slack; the release-1.2 row is the
+sign-off run of ``tdec_eco`` (``release-1.2.rst``).
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run,
 as written by ``signoff run --record``; the record check compares later runs
 with it.

@@ -10,49 +10,67 @@ subsystem's 64-bit AXI4 link across the block through two register slices.
 
 ![Routed layout: the eight banks along the south edge in four facing pairs, the two combining SRAMs at the north-west, the clock tree over the core](doc/layout.png)
 
-The picture is drawn by `make gds` (`flow/picture.tcl`) from the final DEF of
-the flow at the release: SRAMs, pins and the routed clock network, with
+The picture is drawn by `make eco-gds` (`flow/picture.tcl`) from the final DEF
+of the release 1.2 ECO: SRAMs, pins and the routed clock network, with
 signal and supply wires left out.
 
 ## Targets and results
 
-Release 1.1 figures come from `make signoff` run once from a clean checkout of
-ca33a1e (`runs/release-1.1.rst`), release 1.0 figures from the same on
-dd3bd0d (`runs/release-1.0.rst`), except where the last column says otherwise.
+Release 1.2 figures come from the ECO run of `make eco-gds` at 2c86d69 on a
+release 1.1 build (`runs/eco.rst`) and from the sign-off run of `tdec_eco` on
+it (`runs/release-1.2.rst`); release 1.1 figures come from `make signoff` run
+once from a clean checkout of ca33a1e (`runs/release-1.1.rst`), except where
+the last column says otherwise. Release 1.0's figures are in
+`runs/release-1.0.rst`.
 
-| target | specification | release 1.1 | release 1.0 | from |
+| target | specification | release 1.2 | release 1.1 | from |
 | --- | --- | --- | --- | --- |
-| core clock, setup | slack >= 0 at 7.8125 ns | +0.534 ns (bank 5 SRAM read, functional mode, slow corner) | +0.600 ns | sign-off slack check, both modes, every corner |
-| hold | slack >= 0 | +0.043 ns (a combining SRAM data input, fast corner) | +0.077 ns | sign-off slack check, both modes, every corner |
-| clock gating checks | slack >= 0, no enable excepted | 2,743 gates: setup +1.056 ns, hold +0.204 ns at worst | 8 unit gates | sign-off slack check (gating), both modes, every corner |
-| transition | <= 0.6 ns (specification, Design limits) | met at every pin, every corner | met | sign-off electrical check |
+| core clock, setup | slack >= 0 at 7.8125 ns | +0.528 ns by the flow's extraction (sign-off slack check passed, 42 of 42) | +0.534 ns (bank 5 SRAM read, functional mode, slow corner) | sign-off slack check, both modes, every corner |
+| hold | slack >= 0 | +0.043 ns by the flow's extraction, same path (sign-off passed) | +0.043 ns (a combining SRAM data input, fast corner) | sign-off slack check, both modes, every corner |
+| clock gating checks | slack >= 0, no enable excepted | same 2,743 gates (sign-off slack check passed) | 2,743 gates: setup +1.056 ns, hold +0.204 ns at worst | sign-off slack check (gating), both modes, every corner |
+| transition | <= 0.6 ns (specification, Design limits) | met (sign-off electrical check, 19 of 19) | met at every pin, every corner | sign-off electrical check |
 | half-iteration at K = 2,560 | <= 720 cycles | 699 cycles | 699 cycles | sign-off goals (bench FIGURE) |
 | pass-through latency | exactly 2 cycles | 2 | 2 | sign-off goals (bench FIGUREs) |
-| die aspect ratio | 1.55 to 1.65 | 1.601 | 1.597 | sign-off goals |
-| die area | <= 6.195 mm2 (locked), release 1.1 goal <= 5.9 mm2 | 5.832 mm2 (3,055.20 x 1,908.90 um) | 6.195 mm2 | sign-off goals |
-| power on the workload | release 1.1 goal <= 150 mW | 140.2 mW | 178.0 mW | sign-off power check and goals (typical corner, 128 MHz) |
-| utilization at the start of placement | 63% | 62.99% | 63.10% | layout check |
-| cells | about 100,000 planned, 200,000 as ceiling | 114,601 standard cells (2,743 clock gates) and 10 SRAMs | 149,648 (8 clock gates) | sign-off size check |
-| fanout of engine, loader and crossbar flops | <= 32 sink pins | 30, routed database | 29 | `make check-fanout` |
-| signal layers | Metal1 to Metal5 | Metal2 to Metal5, Metal1 pin access | same | sign-off routing check |
-| router DRC, antennas | none | 0, 0 | 0, 0 | sign-off routing and antenna checks |
-| static IR drop | 3% per rail | 0.40% VDD, 0.38% VSS | 0.43% VDD, 0.40% VSS | sign-off ir check, fed at the strap ends only |
-| power in scan shift | no limit | 69.1 mW, drop 0.21% VDD and 0.20% VSS (estimate) | 68.7 mW | `make shift-power` |
-| DRC of the GDS | clean, no waiver | 0 (862 rules) | 0 (862 rules) | sign-off drc check, the extra rules included |
-| LVS of the GDS | clean | 11 of 11 items | 11 of 11 | sign-off lvs check |
-| coverage | 90% of lines and branches | 98.35% and 97.15% | 98.6% and 97.3% | sign-off coverage check |
-| mutants | 85% of 30, 70% of 20 | 90% and 95% | 90% and 90% | sign-off mutant check |
-| equivalence of the last netlist to the RTL | proved | proved in two steps | proved | `make equivalence` |
-| scan | full, balanced chains, capture through the gates | 16 chains (1,791 to 1,792 and 344 flops), shift and capture checked on the final netlist | shift checked | `make scan-flush`, `make scan-capture` |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built by `make views`, LEF and Liberty equal to a rebuild, read back within 0.023 ns on inputs and 0.010 ns on outputs | read back within 0.017 ns | sign-off rebuilt check, `make check-views` |
-| skew between gated and buffered flops of a unit | release 1.0's 0.221 ns (plan) | 0.221 ns (0.22096, combining buffer) slow, 0.075 ns fast; sign-off's extraction 0.216 ns | -- | `make check-clock-spread` (CI dry run at 7e56e45, layout byte-equal to the release's) |
-| clock buffers below a register gate | plan: one buffer, held by the skew between gated and buffered flops | one buffer below each of the 2,735 register gates | -- | `make check-clock-spread`; three trials without it in `runs/clock-gate-leaves.rst` |
-| release run | `signoff run --release` passes | SIGNOFF PASS, 31 passed | 31 passed | sign-off command |
-| CI time | 30 minutes | 21 min 36 s (landed, 445f432) | 27 min 53 s | CI |
+| die aspect ratio | 1.55 to 1.65 | 1.601 (outline frozen) | 1.601 | sign-off goals |
+| die area | <= 6.195 mm2 (locked), release 1.1 goal <= 5.9 mm2 | 5.832 mm2 (outline frozen) | 5.832 mm2 (3,055.20 x 1,908.90 um) | sign-off goals |
+| power on the workload | release 1.1 goal <= 150 mW | **not measured**: sign-off power check not finished at the stop | 140.2 mW | sign-off power check and goals (typical corner, 128 MHz) |
+| utilization at the start of placement | 63% | 62.99% (placement frozen) | 62.99% | layout check |
+| cells | about 100,000 planned, 200,000 as ceiling | 114,647 at synthesis of the patched RTL; 283 cells added and 62 removed by the ECO | 114,601 standard cells (2,743 clock gates) and 10 SRAMs | sign-off size check |
+| fanout of engine, loader and crossbar flops | <= 32 sink pins | 30, routed database | 30, routed database | `make check-fanout` |
+| signal layers | Metal1 to Metal5 | same | Metal2 to Metal5, Metal1 pin access | sign-off routing check |
+| router DRC, antennas | none | 0, 0 (flow); sign-off antenna check passed, routing check not finished at the stop | 0, 0 | sign-off routing and antenna checks |
+| static IR drop | 3% per rail | **not measured**: not finished at the stop | 0.40% VDD, 0.38% VSS | sign-off ir check, fed at the strap ends only |
+| power in scan shift | no limit | 69.2 mW, drop 0.22% VDD and 0.20% VSS (estimate) | 69.1 mW, drop 0.21% VDD and 0.20% VSS (estimate) | `make shift-power` |
+| DRC of the GDS | clean, no waiver | **not measured**: not finished at the stop | 0 (862 rules) | sign-off drc check, the extra rules included |
+| LVS of the GDS | clean | **not measured**: not finished at the stop | 11 of 11 items | sign-off lvs check |
+| coverage | 90% of lines and branches | passed (3 of 3), patched RTL and bench | 98.35% and 97.15% | sign-off coverage check |
+| mutants | 85% of 30, 70% of 20 | passed on a run of the function checks (survivors 7, 15, 30, 103) | 90% and 95% | sign-off mutant check |
+| equivalence of the last netlist to the RTL | proved | proved in two steps (ECO netlist to the patched synthesis to the patched RTL); sign-off equiv passed | proved in two steps | `make equivalence` |
+| scan | full, balanced chains, capture through the gates | 16 chains (1,791 to 1,793 and 347 flops), shift and capture checked on the ECO netlist | 16 chains (1,791 to 1,792 and 344 flops), shift and capture checked on the final netlist | `make scan-flush`, `make scan-capture` |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built by `make eco-views`; LEF byte-equal to release 1.1's, Liberty with the same arcs; sign-off rebuilt check passed; read-back not run | built by `make views`, LEF and Liberty equal to a rebuild, read back within 0.023 ns on inputs and 0.010 ns on outputs | sign-off rebuilt check, `make check-views` |
+| skew between gated and buffered flops of a unit | release 1.0's 0.221 ns (plan) | 0.221 ns (combining buffer) slow, 0.075 ns fast | 0.221 ns (0.22096, combining buffer) slow, 0.075 ns fast; sign-off's extraction 0.216 ns | `make check-clock-spread` (CI dry run at 7e56e45, layout byte-equal to the release's) |
+| clock buffers below a register gate | plan: one buffer, held by the skew between gated and buffered flops | same | one buffer below each of the 2,735 register gates | `make check-clock-spread`; three trials without it in `runs/clock-gate-leaves.rst` |
+| release run | `signoff run --release` passes | **not run** | SIGNOFF PASS, 31 passed | sign-off command |
+| CI time | 30 minutes | not landed yet | 21 min 36 s (landed, 445f432) | CI |
+| zero-word guard | specification, Early stop (release 1.2) | bench runs `zero_guard` and `zero_control` pass against the model; D20 to D23 covered | -- | sign-off bench check of `tdec_eco` |
+| ECO cells added, removed, moved; nets rerouted | goals at most 300, 62, 0, 750 (derived in `signoff/tdec_eco.toml`) | 283, 62, 0, 650 | -- | sign-off frozen check and goals (`--only frozen,goals`) |
 
 ## Releases
 
 A release is named by its commit; Git tags are not part of the repository.
+
+- Release 1.2 adds the zero-word guard (specification, Early stop): a zero
+  pass is rejected unless its checkpoint was written with ACCEPT_ZERO = 1,
+  and STATUS.zero reports it. It is a functional ECO on the routed database
+  of release 1.1: the RTL, model and bench changes are patches in `eco/`,
+  and `make eco-gds` copies the changed cones into the database that make
+  rebuilds for release 1.1 (`runs/eco.rst`). Its sign-off configuration is
+  `signoff/tdec_eco.toml`. Release 1.2 is not yet signed off: the whole
+  sign-off run of `tdec_eco` had passed the checks listed in
+  `runs/release-1.2.rst` when the session ended, and `signoff run
+  --release` and the whole `make signoff` from a clean checkout have not
+  run. Its commit is the one that records its figures
+  (`runs/release-1.2.rst`).
 
 - Release 1.1 is commit 2928856: register clock gating, a 5.832 mm2 outline
   and the goals of at most 150 mW on the workload and 5.9 mm2 of die
@@ -70,7 +88,12 @@ build folder and the locked limits beside the checkout:
     make signoff THREADS=8 SIGNOFF_JOBS=8
 
 This rebuilds synthesis, every layout stage, the GDS and the views, runs the
-whole sign-off command, and then the project's own checks. The run took
+whole sign-off command, and then the project's own checks. From release 1.2
+on it then runs the ECO stage on that build (`make eco-gds`), the ECO's
+views, the sign-off of `tdec_eco` and the ECO's own checks
+(`make eco-own-checks`), so release 1.2 needs the release 1.1 database first.
+On this machine the ECO stage took 9 min 25 s at 8 threads and its views
+46 s; the whole run of release 1.2 has not been timed. The run took
 1 h 52 min for release 1.0.1 and 2 h 6 min for release 1.1 on a machine of 15
 cores and 48 GB. The slowest run seen, on another machine of the same kind
 at 7f8d1b2, took 3 h 43 min and ended in the DRC time-out that release 1.0.1
@@ -99,6 +122,26 @@ machine, one release 1.1 sign-off ran out of memory.
   buffer between a register gate and its flops (below).
 
 Closed:
+
+- Release 1.2 function: the patched RTL passes the locked bench's ten runs
+  (with the register map's expectations moved to release 1.2) and the two
+  new runs `zero_guard` and `zero_control`, bit-exact against the patched
+  model, with coverage above its bar (sign-off bench and coverage checks of
+  `tdec_eco`). The seven new cases regenerate from the patched model, and
+  the release 1.1 cases regenerate byte-equal.
+- The ECO stage on the release 1.1 database: 11 new scan flops and their
+  cones, no existing cell moved or resized, slack of every scene at or
+  above release 1.1's in functional mode, clock spread within 0.221 ns, no
+  router DRC or antenna violation (`runs/eco.rst`). Sign-off's frozen check
+  passes (pins, pin order, outline, placement and clock tree, with each
+  removed cell and added flop excepted), and so do its equivalence,
+  structure, crossing, slack, electrical, clock, constraint, parasitics,
+  placement, grid, macro and antenna checks on the ECO database.
+- The ECO's own checks on its database and netlist: the floorplan and scan
+  targets, the fanout cap, the clock spread, the four-state start with the
+  new flags watched (`make test-xcheck-zero` fails on an unreset zero
+  record), scan shift and capture through every chain, the two-step
+  equivalence, and the shift power (`make eco-own-checks`).
 
 - Function: the bench's runs pass bit-exact against the model on the RTL and
   on the synthesized and final netlists, with coverage and mutants above
@@ -141,6 +184,36 @@ Closed:
   and fast corners, in both modes (`runs/release-1.1.rst`).
 
 Open, or only estimated:
+
+- Release 1.2 sign-off: the whole run of `tdec_eco` had not ended when the
+  session stopped (`runs/release-1.2.rst` lists the checks it had passed),
+  so power, static drop, DRC, LVS, routing, gate simulation, mutants and the
+  record of release 1.2 are not yet measured by sign-off. The goals on the
+  ECO figures were added after that run began and were judged by a run of
+  the frozen check and goals alone. `signoff run --release` on `tdec_eco`,
+  the whole `make signoff` from a clean checkout with its time, and
+  `make check-views` on the ECO's views (it reads sign-off's report) have
+  not run.
+- CI runs the ECO's function checks (lock, design, bench) and the ECO stage
+  through GDS. The ECO's equivalence and own checks run only in `make
+  signoff` (`make eco-own-checks`, about 35 minutes here).
+- Mutant survivors of the `tdec_eco` draw (7, 15, 30, 103, the same as
+  release 1.1's) have no better test in the ECO's bench patch: each was
+  seen equal to the unmutated design at every output sample, so a test at
+  the ports cannot see it.
+- A STOP during a copy fires the bank's assertion "loader write without the
+  bank grant" in releases 1.1 and 1.2. The write is dropped at the bank's
+  port multiplexer, which gives port B to the crossbar once the grant falls,
+  so the buffer and banks are not changed. The bench never stops a copy, so
+  the assertion is not judged there.
+- No bench run puts a STOP in the cycle of a CRC result; the RTL gives the
+  STOP precedence there (STATUS.zero keeps its value), as the interface
+  specification says, by reading only.
+- SNAPSHOT loads the beat count of a snapshot that meets a pass, although
+  the snapshot is not taken; the interface specification does not say what
+  SNAPSHOT reads then.
+- The apb_presetn removal check in shift mode lost 24 ps of hold margin to
+  the ECO's copies of clock leaf buffers (+0.066 ns by the flow).
 
 - 4,013 flops keep a multiplexer: the 2,560 hard-decision bits (each has its
   own enable), groups narrower than four flops, and groups whose enable would
@@ -185,12 +258,14 @@ command's timing is the flat timing of the block.
 
 The test command is `make ci`, which `.ci/run` calls after installing the
 Debian packages it needs. It runs the model's self-test and the sign-off
-command's function checks (lock, design, bench, coverage, mutants) and the
-unit clock rules beside the
+command's function checks (lock, design, bench, coverage, mutants), the
+unit clock rules and the function checks of `tdec_eco` (lock, design,
+bench) on the patched copy beside the
 flow at full size through GDS, the sign-off command's early checks on the
 placed design, its layout and timing checks on the routed one, the
 equivalence proofs of the last netlist, the hand-off views and their
-read-back, and the project's own checks, each also on a bad input. The
+read-back, and the project's own checks, each also on a bad input, and
+then the release 1.2 ECO stage through GDS. The
 landed CI of 445f432 (release 1.1's design) took 21 min 36 s, and that of
 release 1.0 (2518d2e) 27 min 53 s, against an aim of 30 minutes. A dry run
 of cb57c52 on a machine with nothing else running took 55 min 51 s, where
@@ -218,6 +293,12 @@ runs at the landed speed.
 | `make check-views` | reads the LEF and Liberty back in a minimal top and compares the port slacks with the block's flat timing |
 | `make shift-power` | power and static drop in scan shift, from the scan bench's activity on the routed netlist (an estimate) |
 | `make density` | metal density of the GDS by layer and window against the kit's rules (not a sign-off check) |
+| `make eco-source`, `make eco-synth` | the sources copied to `build/eco/src` with the patches of `eco/` applied, and their synthesis with the release 1.1 script |
+| `make eco-insert`, `make eco-repair` | the changed cones copied into the release 1.1 database with new cells placed and scan stitched, then the repair of the new nets |
+| `make eco-route`, `make eco-final`, `make eco-gds` | the incremental route (held-wire route where the plain one disturbs the clock or slack), fill, final database, GDS and picture of release 1.2 |
+| `make eco-views`, `make eco-update-views` | the release 1.2 views in `build/eco/views`, and the LEF and Liberty copied to `views/eco/` |
+| `make eco-signoff-run` | the whole sign-off of `tdec_eco`, recorded |
+| `make eco-own-checks` | the project's own checks on the ECO database, netlist and patched RTL, each also on a bad input (`test-xcheck-zero`: a zero record without reset) |
 | `make ci` | everything that CI runs |
 | `make signoff` | every stage from a clean checkout and the views, then the whole sign-off with its figures recorded in `runs/signoff.csv`, and the project's own checks |
 
