@@ -576,6 +576,7 @@ CI_FUNCTION_JOBS ?= 6
 CI_EARLY_JOBS ?= 2
 CI_ROUTED_JOBS ?= 6
 ci:
+	$(MAKE) eco-source
 	$(MAKE) -j 2 --output-sync=target ci-function ci-layout
 
 ci-function:
