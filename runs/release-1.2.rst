@@ -34,8 +34,8 @@ Sign-off of the ECO database
 ``signoff run signoff/tdec_eco.toml -j 8 --record`` on the database of
 ``make eco-gds`` at 2c86d69, begun at 20:40 on a machine of 15 cores and
 48 GB beside the ECO's own checks. At the end of the session it had passed
-these checks and not yet ended the others (routing, power, ir, drc, lvs,
-gatesim, mutants, rtl, goals, record):
+these checks and not yet ended the others (routing, ir, drc, gatesim,
+mutants, goals, record):
 
 ::
 
@@ -61,6 +61,9 @@ gatesim, mutants, rtl, goals, record):
     PASS  constrained  19 of 19 items passed, 1690 s
     PASS  clocks       16 of 16 items passed, 1690 s
     PASS  sdc          23 of 23 items passed, 1691 s
+    PASS  power        4 of 4 items passed, 2373 s
+    PASS  rtl          7 of 7 items passed, 2525 s
+    PASS  lvs          11 of 11 items passed, 2870 s
 
 An earlier run on the first ECO database failed two checks that the
 configuration then took up: the crossing of ``status_hold_zero`` (a plain

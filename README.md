@@ -33,7 +33,7 @@ the last column says otherwise. Release 1.0's figures are in
 | pass-through latency | exactly 2 cycles | 2 | 2 | sign-off goals (bench FIGUREs) |
 | die aspect ratio | 1.55 to 1.65 | 1.601 (outline frozen) | 1.601 | sign-off goals |
 | die area | <= 6.195 mm2 (locked), release 1.1 goal <= 5.9 mm2 | 5.832 mm2 (outline frozen) | 5.832 mm2 (3,055.20 x 1,908.90 um) | sign-off goals |
-| power on the workload | release 1.1 goal <= 150 mW | **not measured**: sign-off power check not finished at the stop | 140.2 mW | sign-off power check and goals (typical corner, 128 MHz) |
+| power on the workload | release 1.1 goal <= 150 mW | sign-off power check passed (4 of 4); figure and goal not recorded, the run had not ended | 140.2 mW | sign-off power check and goals (typical corner, 128 MHz) |
 | utilization at the start of placement | 63% | 62.99% (placement frozen) | 62.99% | layout check |
 | cells | about 100,000 planned, 200,000 as ceiling | 114,647 at synthesis of the patched RTL; 283 cells added and 62 removed by the ECO | 114,601 standard cells (2,743 clock gates) and 10 SRAMs | sign-off size check |
 | fanout of engine, loader and crossbar flops | <= 32 sink pins | 30, routed database | 30, routed database | `make check-fanout` |
@@ -42,7 +42,7 @@ the last column says otherwise. Release 1.0's figures are in
 | static IR drop | 3% per rail | **not measured**: not finished at the stop | 0.40% VDD, 0.38% VSS | sign-off ir check, fed at the strap ends only |
 | power in scan shift | no limit | 69.2 mW, drop 0.22% VDD and 0.20% VSS (estimate) | 69.1 mW, drop 0.21% VDD and 0.20% VSS (estimate) | `make shift-power` |
 | DRC of the GDS | clean, no waiver | **not measured**: not finished at the stop | 0 (862 rules) | sign-off drc check, the extra rules included |
-| LVS of the GDS | clean | **not measured**: not finished at the stop | 11 of 11 items | sign-off lvs check |
+| LVS of the GDS | clean | 11 of 11 items | 11 of 11 items | sign-off lvs check |
 | coverage | 90% of lines and branches | passed (3 of 3), patched RTL and bench | 98.35% and 97.15% | sign-off coverage check |
 | mutants | 85% of 30, 70% of 20 | passed on a run of the function checks (survivors 7, 15, 30, 103) | 90% and 95% | sign-off mutant check |
 | equivalence of the last netlist to the RTL | proved | proved in two steps (ECO netlist to the patched synthesis to the patched RTL); sign-off equiv passed | proved in two steps | `make equivalence` |
@@ -186,9 +186,10 @@ Closed:
 Open, or only estimated:
 
 - Release 1.2 sign-off: the whole run of `tdec_eco` had not ended when the
-  session stopped (`runs/release-1.2.rst` lists the checks it had passed),
-  so power, static drop, DRC, LVS, routing, gate simulation, mutants and the
-  record of release 1.2 are not yet measured by sign-off. The goals on the
+  session stopped (`runs/release-1.2.rst` lists the 25 checks it had
+  passed, LVS, power and the RTL check among them), so the static drop,
+  DRC, routing, gate simulation, mutants, goals and record of release 1.2
+  are not yet judged by sign-off, and its figures are not recorded. The goals on the
   ECO figures were added after that run began and were judged by a run of
   the frozen check and goals alone. `signoff run --release` on `tdec_eco`,
   the whole `make signoff` from a clean checkout with its time, and
