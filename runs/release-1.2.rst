@@ -34,8 +34,8 @@ Sign-off of the ECO database
 ``signoff run signoff/tdec_eco.toml -j 8 --record`` on the database of
 ``make eco-gds`` at 2c86d69, begun at 20:40 on a machine of 15 cores and
 48 GB beside the ECO's own checks. At the end of the session it had passed
-these checks and not yet ended the others (routing, ir, drc, gatesim,
-mutants, goals, record):
+these checks and not yet ended the others (routing, drc, gatesim, mutants,
+goals, record):
 
 ::
 
@@ -64,6 +64,7 @@ mutants, goals, record):
     PASS  power        4 of 4 items passed, 2373 s
     PASS  rtl          7 of 7 items passed, 2525 s
     PASS  lvs          11 of 11 items passed, 2870 s
+    PASS  ir           2 of 2 items passed, 3202 s
 
 An earlier run on the first ECO database failed two checks that the
 configuration then took up: the crossing of ``status_hold_zero`` (a plain
@@ -123,8 +124,9 @@ shift drop, VDD and VSS            0.214%, 0.197%      0.215%, 0.197%
 ECO stage, ``make eco-gds``        --                  9 min 25 s
 =================================  ==================  ==================
 
-Power by group on the workload, the static drop and the sign-off time of
-release 1.2 are not measured yet: the whole run had not ended. The release
+Power by group on the workload, the static drop figures and the sign-off
+time of release 1.2 are not recorded yet: their checks passed, but the whole
+run, which writes the figures, had not ended. The release
 1.1 build that the ECO started from was made by the CI run of c04dadd. Make
 found every release 1.1 stage of it up to date with the files of this
 commit, whose release 1.1 stages and their inputs are unchanged, and its

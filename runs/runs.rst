@@ -73,7 +73,7 @@ choice                                                                          
 eco                   2c86d69  ECO GDS     +0.528  0.000  +0.043  0         0    283 cells
                                                                                  added, 62
                                                                                  removed
-release-1.2, partial  2c86d69  sign-off    --      --     --      --        --   25 checks
+release-1.2, partial  2c86d69  sign-off    --      --     --      --        --   26 checks
                                                                                  passed, run not
                                                                                  ended
 ====================  =======  ==========  ======  =====  ======  ========  ===  ==============

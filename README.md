@@ -39,7 +39,7 @@ the last column says otherwise. Release 1.0's figures are in
 | fanout of engine, loader and crossbar flops | <= 32 sink pins | 30, routed database | 30, routed database | `make check-fanout` |
 | signal layers | Metal1 to Metal5 | same | Metal2 to Metal5, Metal1 pin access | sign-off routing check |
 | router DRC, antennas | none | 0, 0 (flow); sign-off antenna check passed, routing check not finished at the stop | 0, 0 | sign-off routing and antenna checks |
-| static IR drop | 3% per rail | **not measured**: not finished at the stop | 0.40% VDD, 0.38% VSS | sign-off ir check, fed at the strap ends only |
+| static IR drop | 3% per rail | sign-off ir check passed (2 of 2); figure not recorded, the run had not ended | 0.40% VDD, 0.38% VSS | sign-off ir check, fed at the strap ends only |
 | power in scan shift | no limit | 69.2 mW, drop 0.22% VDD and 0.20% VSS (estimate) | 69.1 mW, drop 0.21% VDD and 0.20% VSS (estimate) | `make shift-power` |
 | DRC of the GDS | clean, no waiver | **not measured**: not finished at the stop | 0 (862 rules) | sign-off drc check, the extra rules included |
 | LVS of the GDS | clean | 11 of 11 items | 11 of 11 items | sign-off lvs check |
@@ -51,7 +51,7 @@ the last column says otherwise. Release 1.0's figures are in
 | skew between gated and buffered flops of a unit | release 1.0's 0.221 ns (plan) | 0.221 ns (combining buffer) slow, 0.075 ns fast | 0.221 ns (0.22096, combining buffer) slow, 0.075 ns fast; sign-off's extraction 0.216 ns | `make check-clock-spread` (CI dry run at 7e56e45, layout byte-equal to the release's) |
 | clock buffers below a register gate | plan: one buffer, held by the skew between gated and buffered flops | same | one buffer below each of the 2,735 register gates | `make check-clock-spread`; three trials without it in `runs/clock-gate-leaves.rst` |
 | release run | `signoff run --release` passes | **not run** | SIGNOFF PASS, 31 passed | sign-off command |
-| CI time | 30 minutes | not landed yet | 21 min 36 s (landed, 445f432) | CI |
+| CI time | 30 minutes | not measured: CI of the ECO not yet run to its end on a clean checkout | 21 min 36 s (landed, 445f432) | CI |
 | zero-word guard | specification, Early stop (release 1.2) | bench runs `zero_guard` and `zero_control` pass against the model; D20 to D23 covered | -- | sign-off bench check of `tdec_eco` |
 | ECO cells added, removed, moved; nets rerouted | goals at most 300, 62, 0, 750 (derived in `signoff/tdec_eco.toml`) | 283, 62, 0, 650 | -- | sign-off frozen check and goals (`--only frozen,goals`) |
 
@@ -186,10 +186,10 @@ Closed:
 Open, or only estimated:
 
 - Release 1.2 sign-off: the whole run of `tdec_eco` had not ended when the
-  session stopped (`runs/release-1.2.rst` lists the 25 checks it had
-  passed, LVS, power and the RTL check among them), so the static drop,
-  DRC, routing, gate simulation, mutants, goals and record of release 1.2
-  are not yet judged by sign-off, and its figures are not recorded. The goals on the
+  session stopped (`runs/release-1.2.rst` lists the 26 checks it had
+  passed, LVS, power, static drop and the RTL check among them), so DRC,
+  routing, gate simulation, mutants, goals and record of release 1.2 are
+  not yet judged by sign-off, and its figures are not recorded. The goals on the
   ECO figures were added after that run began and were judged by a run of
   the frozen check and goals alone. `signoff run --release` on `tdec_eco`,
   the whole `make signoff` from a clean checkout with its time, and
