@@ -160,6 +160,7 @@ address  name         access  fields                                reset
 0x020    STATUS       R       see below
 0x024    BEATS        R       23:0 beats accepted in this block
 0x028    SNAPSHOT     R       23:0 beat count of the last snapshot
+                              taken
 0x02C    DISCARDED    R       23:0 beats discarded while no block
                               was active (saturates)
 0x030    DECODE       R       3:0 iterations of the last decode,
@@ -336,6 +337,11 @@ beats while no block is active              Accepted, discarded and counted.
 decoded stream backpressure                 Beats wait; nothing is lost.
 two checkpoint writes before a snapshot     The later value replaces the
                                             earlier.
+pass or STOP and a snapshot in one cycle,   The pass or STOP wins: the
+or a snapshot in the cycle after either     snapshot is not taken, no copy
+                                            starts, and SNAPSHOT and
+                                            STATUS.late keep the values of
+                                            the last snapshot taken.
 zero pass and a snapshot in one cycle       The snapshot wins, as over a
 (flag 0)                                    failure: STATUS.zero and failed
                                             are 0 and the copy starts. DECODE

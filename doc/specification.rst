@@ -338,8 +338,13 @@ or not. It is set only by a CRC result that counts (not by the CRC of an
 abandoned decode), and cleared by the events that clear STATUS.failed:
 START, a snapshot that the scheduler takes and the abandon of a decode. Where
 a set and a clear fall in one cycle, the clear wins, as a snapshot wins over
-a failure. A pass and a snapshot in one cycle leave the snapshot untaken, as
-in release 1.1, so a zero pass accepted in that cycle sets STATUS.zero.
+a failure. A pass and a snapshot in one cycle leave the snapshot untaken, so
+a zero pass accepted in that cycle sets STATUS.zero.
+
+The scheduler takes a snapshot only where the block moves to the copy. A
+snapshot that meets a pass or a STOP in its cycle, or that the combiner
+gives in the cycle after either, is not taken: SNAPSHOT, STATUS.late and the
+decode's ACCEPT_ZERO keep their values, and no copy starts.
 
 Software leaves ACCEPT_ZERO at 0 on early checkpoints and sets it on the
 checkpoint after the last repetition. By then every repetition has been
