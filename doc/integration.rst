@@ -287,7 +287,11 @@ port               synchronizer      logic reset                     ports while
 ``axi_aresetn``    ``u_axi_reset``   both pass-through slices        every valid and ready output of
                    on clk                                            ``s_axi_*`` and ``m_axi_*`` at
                                                                      0, also in the first cycle after
-                                                                     the release
+                                                                     the logic leaves reset, at the
+                                                                     second clk edge after the
+                                                                     release at the port; a transfer
+                                                                     presented in that cycle is
+                                                                     accepted in the next
 ``apb_presetn``    ``u_apb_reset``   APB slave and its registers     ``apb_pready`` at 0
                    on apb_pclk
 =================  ================  ==============================  ================================
@@ -624,6 +628,7 @@ The following are outside the sign-off of the block, or are estimates.
   estimate.
 * The slow and fast corners' parasitics are the kit's nominal extraction with
   the capacitance scaled by 1.12 and 0.88.
+* Crosstalk is not analysed, and the router adds no buffers against it.
 * Sign-off's equivalence checks compare the netlists with ``scan_en`` at 0
   and leave the scan outputs out. The scan shift is covered by the project's
   scan simulation through all 16 chains (``make scan-flush``), and the clock

@@ -130,11 +130,13 @@ R        rid (4), rdata (64), rresp (2), rlast, rvalid, rready   east to
 
 Each channel passes through two register slices in series. A transfer
 accepted at one side in cycle n is presented at the other side in cycle n+2,
-whatever the backpressure before it, and the order of transfers in a channel
-is kept. Each slice holds up to two transfers per channel, so a channel
-accepts a transfer in every cycle in which its output is accepted, and its
-ready output depends only on registers. The pass-through does not look at
-the content of a transfer, and channels are independent.
+or in the cycle after the transfer ahead of it is accepted, if that is
+later, and the order of transfers in a channel is kept. Each slice holds up
+to two transfers per channel, and a channel's ready output depends only on
+registers, so backpressure reaches the input two cycles after it stalls the
+output: the input is ready in every cycle unless the output was valid and
+not accepted two cycles before. The pass-through does not look at the
+content of a transfer, and channels are independent.
 
 Register map
 ------------
@@ -163,7 +165,8 @@ address  name         access  fields                                reset
                               taken
 0x02C    DISCARDED    R       23:0 beats discarded while no block
                               was active (saturates)
-0x030    DECODE       R       3:0 iterations of the last decode,
+0x030    DECODE       R       3:0 iterations completed by the
+                              running or last decode,
                               15:8 decodes abandoned by a
                               checkpoint, 23:16 empty checkpoints
                               (both saturate, cleared by START)
@@ -184,11 +187,13 @@ bit  name              meaning
 2    decoding          a decode is running
 3    passed            the last decode passed
 4    failed            the last decode spent its iterations
-5    late              the last checkpoint was armed below the beat count
+5    late              the last snapshot was taken at a beat count above
+                       its checkpoint
 6    empty             the last copy held only zero values
 7    command_busy      a command or checkpoint is still crossing to the core
 8    command_aborted   the last command was lost to a core reset
-9    command_refused   the last START was refused: a block was active
+9    command_refused   the last START was refused: a block was active or
+                       being cleared
 10   core_reset        the core is in reset
 11   streaming         decoded beats are waiting or streaming on m_dec
 12   zero              the last decode had a zero pass (release 1.2)
@@ -202,12 +207,16 @@ STATUS.zero. In release 1.1 bit 24 of CHECKPOINT and bit 12 of STATUS read
 
 Status registers other than bit 7 are copies sent from the core. A copy is at
 most 1 us old, and is sent again after an APB reset; until the first copy
-arrives after an APB reset they read 0.
+arrives after an APB reset they read 0. The first copy arrives within 1 us of
+the end of an APB reset. While the core is in reset the copies read 0.
+apb_pclk may stop between transfers; copies are then not renewed, and the
+1 us bound holds again 1.5 us after it restarts.
 
 Values written to BLOCK_SIZE, INTERLEAVER, REPETITION and ITERATIONS take
 effect at the next START, which captures them all. Software must write a K of
-the interleaver table with its f1 and f2, and an E that is a multiple of 4;
-other values give undefined results but never hang the block beyond the next
+the interleaver table with its f1 and f2, an E that is a multiple of 4 from
+4 to 65,532, and an iteration limit of 1 to 8; other values give undefined
+results but never hang the block beyond the next
 START, STOP or core reset.
 
 Commands
@@ -224,14 +233,17 @@ request is raised. The write itself completes with one wait state:
 * with ``apb_pslverr`` = 1 and no effect when the handshake is still busy or
   the core is in reset (STATUS.core_reset).
 
-A write of 0 or 3 to COMMAND is ignored and completes without error.
+A write of 0 or 3 to COMMAND is ignored and completes without error,
+whatever the state of the handshake and the core. A read of COMMAND returns
+0.
 
 START
   Captures BLOCK_SIZE, INTERLEAVER, REPETITION and ITERATIONS, clears DECODE,
-  HALF_ITER, BEATS, stop_req, passed and failed, sets every buffer position to
-  0 (486 cycles with ``s_soft_tready`` low) and then makes the block active.
-  START is refused (STATUS.command_refused, no other effect) while a block is
-  active. START does not touch a decoded block still streaming on ``m_dec``.
+  HALF_ITER, BEATS, stop_req, passed, failed and STATUS.zero, sets every
+  buffer position to 0 (487 cycles with ``s_soft_tready`` low) and then makes
+  the block active. SNAPSHOT, CRC, STATUS.late and STATUS.empty keep their
+  values. START is refused (STATUS.command_refused, no other effect) while a
+  block is active or being cleared. START does not touch a decoded block still streaming on ``m_dec``.
 
 STOP
   Ends the active block: combining, a copy and a decode in progress are
@@ -250,7 +262,9 @@ CHECKPOINT
   The snapshot is taken at the first beat boundary at which the count of
   accepted beats is at or above the value, so a value already passed fires at
   once and sets STATUS.late. SNAPSHOT reports the beat count used. A
-  checkpoint armed while no block is active is dropped when a block starts.
+  checkpoint armed while no block is active is dropped when a block starts;
+  one written after START, during the clear included, is armed for the
+  block.
 
 Soft input and combining
 ------------------------
@@ -322,7 +336,11 @@ APB write against core status update        Status registers take whole copies
                                             changes status.
 checkpoint during a copy                    The new value is armed; it is
                                             compared once the copy ends, and
-                                            fires then if already reached.
+                                            fires then if already reached,
+                                            and sets STATUS.late if the
+                                            count has passed it. The decode
+                                            that the copy started then
+                                            counts as abandoned.
 checkpoint during a decode                  The decode is abandoned and
                                             counted; the copy starts.
 checkpoint already passed                   Fires at once, STATUS.late is set,
@@ -387,14 +405,16 @@ behind it is in reset.
   whether or not the core had begun it, so the handshake always completes and
   software issues the command again. After the
   release ``s_soft_tready`` rises within 4 cycles, and beats are discarded as
-  with no block active. In release 1.2 the armed checkpoint's flag, the
+  with no block active. BEATS, SNAPSHOT, DISCARDED, DECODE, CRC, HALF_ITER and
+  the status bits from the core return to 0, command_aborted aside. In release 1.2 the armed checkpoint's flag, the
   running decode's flag and STATUS.zero return to 0, while CHECKPOINT keeps
   its count and ACCEPT_ZERO.
 
 ``axi_aresetn`` alone
   Both slices are empty and every valid and ready output of the pass-through
-  is 0 during the reset and in the first cycle after its release. A transfer
-  presented in the first cycle after the release is accepted in the second.
+  is 0 during the reset and in the first cycle after its logic leaves reset,
+  at the second clk edge after the release at the port. A transfer presented
+  in that cycle is accepted in the next.
 
 ``apb_presetn`` alone
   The APB registers return to their reset values, ``apb_pready`` stays 0,

@@ -262,11 +262,11 @@ and port B at most one write in any cycle. A half-iteration starts only after
 the last write of the one before, so a read and a write never meet on one
 address in one cycle. The testbench asserts both rules.
 
-A half-iteration takes (W + 3) x 16 cycles plus the pipeline: 699 cycles at
-K = 2,560 against the bound of K/4 + 80 = 720, counting both the cycle of the
-first bank read and that of the last bank write. The read path takes 3 cycles
-from the address register to the engine input, the engine 6 cycles beyond
-its slot schedule, and the write path 3 cycles to the SRAM write.
+From its first bank read to its last bank write, both counted, a
+half-iteration takes S + 59 cycles: 699 at K = 2,560, against the bound of
+K/4 + 80 = 720. Where S is below 16, it takes 2 S + 43. The read path takes
+3 cycles from the address register to the engine input, the engine 6 cycles
+beyond its slot schedule, and the write path 3 cycles to the SRAM write.
 
 Early stop
 ----------
@@ -433,11 +433,10 @@ Combining and copy
 
 The combiner keeps a line register for the current word of each SRAM, reads
 the next word ahead and writes the finished one back, so a single-port SRAM
-is busy about half the cycles at one beat a cycle. At K of 512 and above it
-accepts one beat every cycle outside copies, but for a few cycles where a
-repetition restarts or the buffer wraps (under 1% of the beats); at smaller K
-the null lanes of a word lower that to between 0.7 and 0.97 of a beat a
-cycle.
+is busy about half the cycles at one beat a cycle. With a beat offered in
+every cycle outside copies, it accepts at least 0.96 of a beat a cycle at K
+of 512 and above and at least 0.6 at smaller K, less up to 7 cycles at each
+repetition restart.
 
 The copy works on groups: group g is systematic word g and the parity words
 4R + 2g and 4R + 2g + 1, which hold the same trellis steps. The loader copies
@@ -446,7 +445,7 @@ reads a group that the combiner asks for first. Up to four groups are held
 while their values are written, one port-B write per bank per cycle: the
 systematic and parity-1 values and a zero extrinsic byte of a step go in one
 write, parity 2 in another. The combiner adds to a word only after its group
-has been read. A copy takes 1,690 to 1,740 cycles at K = 2,560, and
+has been read. A copy takes 1,640 to 1,740 cycles at K = 2,560, and
 ``s_soft_tready`` was low for at most 17 cycles in a row through a copy at one
 beat a cycle. The bound of 32 cycles holds while the bank grant follows the
 snapshot within 30 cycles, which the scheduler gives once a running decode is
