@@ -643,13 +643,15 @@ include flow/eco_route.mk
 
 # release 1.2 sign-off and own checks: the own checks of release 1.1 run again on the ECO database,
 # netlist and patched RTL, in a make of their own whose folders point into the ECO's build; the ECO
-# stages' databases are taken as made (-o), so that the release 1.1 stage rules never run there
+# stages' databases are taken as made (-o), so that the release 1.1 stage rules never run there.
+# RTL_FILES and SYNTH_NETLIST are exported, so the sub-make gets them on its command line too.
 ECO_CHECK_DIR = $(ECO_DIR)/checks
 ECO_VIEWS_DIR = $(ECO_DIR)/views
 ECO_SCAN_REPORT = $(ECO_FLOW_DIR)/reports/1_insert_scan.rpt
 ECO_SIGNOFF_OUT = $(SIGNOFF_OUT)/tdec_eco
 ECO_CHECK_MAKE = $(MAKE) -o $(ECO_FLOW_DIR)/final.odb -o $(ECO_FLOW_DIR)/final.gds -o $(ECO_NETLIST) \
                  FLOW_DIR=$(ECO_FLOW_DIR) SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_DIR=$(ECO_SRC)/rtl CHECK_DIR=$(ECO_CHECK_DIR) \
+                 SYNTH_NETLIST=$(ECO_NETLIST) RTL_FILES="$$(export LC_ALL=C; echo $(ECO_SRC)/rtl/*.sv)" \
                  VIEWS_DIR=$(ECO_VIEWS_DIR) SCAN_REPORT=$(ECO_SCAN_REPORT) SIGNOFF_REPORT=$(ECO_SIGNOFF_OUT)/report.json \
                  SHIFT_FEED_POINTS=signoff/tdec_eco.power.toml XCHECK_EXTRA=tests/xcheck/tdec_zero_watch.sv
 .PHONY: eco-views eco-update-views eco-power-sources eco-signoff-run eco-own-checks eco-check-layout
