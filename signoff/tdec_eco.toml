@@ -105,27 +105,27 @@ max = 150
 figure = "die_area_um2"
 max = 5900000
 
-# ECO targets (runs/eco.rst). Cells added: the cones of the 26 changed and 22 new endpoints in the
-# patched synthesis hold 170 cells (157 logic, 11 flops, 2 ties); a tap buffer for each existing net
-# that a cone reads more than 40 um away (93); a copy of a leaf buffer for each new flop whose
+# ECO targets (runs/eco.rst). Cells added: the cones of the 31 changed and 22 new endpoints in the
+# patched synthesis hold 181 cells (168 logic, 11 flops, 2 ties); a tap buffer for each existing net
+# that a cone reads more than 40 um away (98); a copy of a leaf buffer for each new flop whose
 # nearest leaf of flops is full (at most 4, one per unit clock that gains flops); and at most one
-# repair buffer for each new net over a limit before repair (22): 289, bounded at 300.
+# repair buffer for each new net over a limit before repair (24): 307.
 [[goal]]
 figure = "cells_added"
-max = 300
+max = 307
 
-# cells removed: the cells of release 1.1 that drove only the replaced cones, 62 in the edit list
+# cells removed: the cells of release 1.1 that drove only the replaced cones, 88 in the edit list
 [[goal]]
 figure = "cells_removed"
-max = 62
+max = 88
 
 # no existing cell moves: new cells are legalized around locked ones
 [[goal]]
 figure = "cells_moved"
 max = 0
 
-# nets rerouted: the 499 nets whose pins change, and neighbours that the router moves, up to half as
+# nets rerouted: the 540 nets whose pins change, and neighbours that the router moves, up to half as
 # many again (0.22 and 0.18 of the changed nets in the two routed edits of the stage)
 [[goal]]
 figure = "nets_rerouted"
-max = 750
+max = 810
