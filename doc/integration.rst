@@ -68,10 +68,14 @@ Changes in release 1.2
 ----------------------
 
 Release 1.2 adds the zero-word guard (specification, Early stop and Release
-1.2) as an ECO on the layout of release 1.1. Pins, outline, supply and the
-timing arcs of the models are unchanged: the LEF is byte-equal to that of
-release 1.1, and the Liberty models have the same pins and arcs, with values
-that differ by the measured delays. Software and test see the following.
+1.2) as an ECO on the layout of release 1.1, and mends two faults of the
+scheduler: SNAPSHOT and STATUS.late report only a snapshot that is taken,
+and a STOP during a copy no longer fires the bank's assertion in
+simulation. Pins, outline, supply and the timing arcs of the models are
+unchanged: the LEF holds the lines of release 1.1's, with the supply pins
+written first, and the Liberty models have the same pins and arcs, with
+values that differ by the measured delays. Software and test see the
+following.
 
 ============================  ========================  ========================
 item                          release 1.1               release 1.2
@@ -81,10 +85,10 @@ ID register                   0x7DEC0100                0x7DEC0102 (register
 CHECKPOINT                    23:0 beat count           23:0 beat count, 24
                                                         ACCEPT_ZERO
 STATUS                        bits 11:0                 bit 12 zero added
-insertion, slow corner        2.2479 ns (``clk``),      2.2490 ns (``clk``),
-                              0.6979 ns (``apb_pclk``)  0.7028 ns (``apb_pclk``)
-insertion, fast corner        1.0130 ns (``clk``),      1.0134 ns (``clk``),
-                              0.3014 ns (``apb_pclk``)  0.3032 ns (``apb_pclk``)
+insertion, slow corner        2.2479 ns (``clk``),      2.2493 ns (``clk``),
+                              0.6979 ns (``apb_pclk``)  0.7052 ns (``apb_pclk``)
+insertion, fast corner        1.0130 ns (``clk``),      1.0135 ns (``clk``),
+                              0.3014 ns (``apb_pclk``)  0.3039 ns (``apb_pclk``)
 core chains                   1,791 or 1,792 flops      1,791 to 1,793 flops
 apb_pclk chain                344 flops                 347 flops
 flops in the chains           27,214                    27,225

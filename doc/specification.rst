@@ -700,7 +700,11 @@ Release 1.2
 ~~~~~~~~~~~
 
 Release 1.2 adds the zero-word guard (Early stop) as a functional ECO on the
-routed layout of release 1.1. The RTL, constraints, synthesis script and
+routed layout of release 1.1. The same ECO mends two faults of release 1.1's
+scheduler: SNAPSHOT, STATUS.late and the decode's flag load only on a
+snapshot that is taken (Early stop), and a STOP in a copy holds the bank
+grant for the cycle of the loader's last registered write, which the stop
+then flushes. The RTL, constraints, synthesis script and
 layout scripts of release 1.1 stay as they are, and make rebuilds its
 database. The change is a patch in ``eco/`` that make applies to a copy of
 the RTL, the model and the testbench. A scripted stage copies the cones of
@@ -711,6 +715,7 @@ their clock, repairs the new nets and routes them again (runs/eco.rst).
 
 Ports, pins, outline, memories, the schedule, every latency, the gated
 registers and their gates are those of release 1.1. The patch adds 11 flops,
-each with a multiplexer, and no gated register. The ID register reads
+each with a multiplexer, and no gated register; the enables of the three
+gates of SNAPSHOT change. The ID register reads
 0x7DEC0102. Sign-off of the ECO runs with its own configuration
 (``signoff/tdec_eco.toml``) under the same limits as release 1.1.
