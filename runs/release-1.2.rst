@@ -1,7 +1,8 @@
 Release 1.2: zero-word guard
 ============================
 
-Release 1.2 adds the zero-word guard of the specification (Early stop) as a
+Release 1.2 adds the zero-word guard of the specification (Early stop), and
+mends two scheduler faults of release 1.1, as one
 functional ECO on the routed database of release 1.1 (``eco.rst``). Its
 sign-off configuration is ``signoff/tdec_eco.toml`` with the locked limits
 of ``tdec``, release 1.1's goals on power and die, a ``[frozen]`` table
@@ -28,107 +29,82 @@ a decode, STOP, and a reset of each domain alone. Both fail on the release
 1.1 RTL. A copy of the patched RTL in which the set of STATUS.zero wins over
 the snapshot's clear failed the sweep at the shared cycle.
 
+Scheduler mends
+---------------
+
+The bench patch adds two tests. In the ``checkpoints`` run a reference block
+(K = 40, case pass_sweep) times stop_req, and beat 61 is then released one
+cycle later in each block, so that its snapshot falls before the pass, in
+the pass's cycle (374 cycles after the first snapshot) and in the cycle
+after it; SNAPSHOT must read 60 with STATUS.late set. In the ``copy_rate``
+run a STOP lands about 40, 820 and 1,550 cycles into a K = 2,560 copy (case
+copy_stop), each followed by the whole block checked against the model. On
+the RTL patch before the mends the bench failed 3 of 16 items::
+
+    checkpoints: pass_sweep checkpoint 1 (beat 60): SNAPSHOT is 0x3d, expected 0x3c
+    copy_rate:   tdec_bank.sv:67: Assertion failed in tdec_tb.dut.u_bank1:
+                 loader write without the bank grant
+    zero_guard:  zero_sweep_pass, beat 2 after 225 cycles: SNAPSHOT is 0x2, expected 0x1
+
+and on the mended patch it passed 16 of 16. The block after each STOP
+decoded correctly on both, so only the assertion shows the copy fault.
+
 Sign-off of the ECO database
 ----------------------------
 
 ``signoff run signoff/tdec_eco.toml -j 8 --record`` on the database of
-``make eco-gds`` at 2c86d69, begun at 20:40 on a machine of 15 cores and
-48 GB beside the ECO's own checks. At the end of the session it had passed
-these checks and not yet ended the others (routing, drc, gatesim, mutants,
-goals, record):
+``make eco-gds`` with the RTL patch of 53f0f5c and the bench of ad88200, on
+a machine of 15 cores and 48 GB, ended after 1 h 51 min in::
 
-::
+    SIGNOFF PASS tdec_eco: 31 passed; not applicable: levels, faults, record
 
-    PASS  rebuilt      3 of 3 items passed, 4 s
-    PASS  lock         3 of 3 items passed, 4 s
-    PASS  design       14 of 14 items passed, 8 s
-    PASS  size         2 of 2 items passed, 42 s
-    PASS  structure    7 of 7 items passed, 172 s
-    PASS  bench        16 of 16 items passed, 184 s
-    PASS  placement    3 of 3 items passed, 200 s
-    PASS  antenna      1 of 1 items passed, 288 s
-    PASS  grid         7 of 7 items passed, 368 s
-    PASS  macros       11 of 11 items passed, 499 s
-    PASS  crossings    9 of 9 items passed, 538 s
-    PASS  parasitics   3 of 3 items passed, 685 s
-    PASS  electrical   19 of 19 items passed, 687 s
-    PASS  equiv        6 of 6 items passed, 696 s
-    PASS  corners      12 of 12 items passed, 781 s
-    PASS  slack        42 of 42 items passed, 788 s
-    PASS  coverage     3 of 3 items passed, 941 s
-    PASS  frozen       6 of 6 items passed, 1292 s
-    PASS  exceptions   3 of 3 items passed, 1687 s
-    PASS  constrained  19 of 19 items passed, 1690 s
-    PASS  clocks       16 of 16 items passed, 1690 s
-    PASS  sdc          23 of 23 items passed, 1691 s
-    PASS  power        4 of 4 items passed, 2373 s
-    PASS  rtl          7 of 7 items passed, 2525 s
-    PASS  lvs          11 of 11 items passed, 2870 s
-    PASS  ir           2 of 2 items passed, 3202 s
+Its figures are in ``runs/signoff.csv`` (8fa3982). The mutant draw left the
+survivors of release 1.1 (7, 15, 30, 103), none in the new logic. Goals:
 
-An earlier run on the first ECO database failed two checks that the
-configuration then took up: the crossing of ``status_hold_zero`` (a plain
-register beside the gated status copy, now listed as qualified data with its
-reason) and the frozen clock tree, where two copied leaf buffers were not
-excepted (the generator now lists every clock buffer that the ECO adds).
+==============  ==========  =========
+figure          value       goal
+==============  ==========  =========
+power_mw        140.35      150
+die_area_um2    5,832,071   5,900,000
+cells_added     302         307
+cells_removed   88          88
+cells_moved     0           0
+nets_rerouted   742         810
+==============  ==========  =========
 
-The goals on the ECO figures were judged by ``signoff run
-signoff/tdec_eco.toml --only frozen,goals`` on the same database, since they
-entered the configuration after the whole run began. The frozen check
-passed (6 of 6) and the four ECO goals passed; the other goals need figures
-that only a whole run measures:
+Slack: setup +0.534 ns (bank 5 SRAM read, slow corner), hold +0.043 ns (a
+combining SRAM data input, fast corner), shift hold +0.092 ns. Static drop
+0.395% on VDD and 0.378% on VSS. DRC 0 markers of 862 rules, LVS 11 of 11.
 
-==============  =====  ====
-figure          value  goal
-==============  =====  ====
-cells_added     283    300
-cells_removed   62     62
-cells_moved     0      0
-cells_resized   0      --
-nets_rerouted   650    750
-==============  =====  ====
+Release run
+-----------
 
-The route stage itself counts 590 rewired nets and 62 removed ones; the
-sign-off count of 650 takes the removed nets in as well.
+``signoff run signoff/tdec_eco.toml --release -j 8`` on the same build, with
+the checkout at 8fa3982 plus document edits, ended after 51 min in::
+
+    SIGNOFF PASS tdec_eco: 32 passed; not applicable: levels, faults
+
+with the record check passing (19 of 19 figures within 2% of
+``runs/signoff.csv``).
 
 Own checks
 ----------
 
-``make eco-own-checks``, run step by step with three threads beside the
-sign-off run, passed every step: the floorplan and scan targets on the ECO
-database (scan_balance 1,791 to 1,793 flops, scan_enable_tree 27,225 of
-27,225), the fanout cap (most 30 sinks), the clock spread at both corners
-(u_cbuf 0.221 ns slow, 0.075 ns fast), the four-state start with the new
-flags watched and its three faults, the scan shift (chain 15 of 347 flops,
-0 wrong) and capture, the two equivalence proofs and their faults, and the
-shift power. The views' read-back (``make check-views``) reads sign-off's
-report and has not run.
+``make eco-own-checks`` passed every step in 11 min 14 s, each with its bad
+input: the floorplan and scan targets, the fanout cap (30 sinks at most),
+the clock spread (u_cbuf 0.219 ns slow), the views' read-back (within 0.023
+ns on inputs and 0.010 ns on outputs), the four-state start with the new
+flags watched, scan shift (chains of 1,791 to 1,793 and 347 flops, 0 wrong)
+and capture, the two-step equivalence and the shift power (69.18 mW, drop
+0.215% and 0.197%). A first run of the target failed its equivalence step,
+because the sub-make inherited release 1.1's RTL and netlist through
+exported variables; 3add3ca gives it the patched ones.
 
-Release 1.1 against 1.2
------------------------
+Not run
+-------
 
-=================================  ==================  ==================
-figure                             release 1.1         release 1.2
-=================================  ==================  ==================
-cells, synthesis (FLOW-040)        114,611             114,647
-flops                              27,214              27,225
-cell area, synthesis               2,195,144 um2       2,195,626 um2
-cells added, removed (sign-off)    --                  283, 62
-setup, func slow (flow)            +0.527 ns           +0.528 ns
-hold, func fast (flow)             +0.043 ns           +0.043 ns
-hold, shift fast (flow)            +0.090 ns           +0.066 ns
-clock spread, widest unit, slow    0.221 ns (u_cbuf)   0.221 ns (u_cbuf)
-clk arrival spread, slow           0.276 ns            0.274 ns
-shift power (estimate)             69.10 mW            69.17 mW
-shift drop, VDD and VSS            0.214%, 0.197%      0.215%, 0.197%
-ECO stage, ``make eco-gds``        --                  9 min 25 s
-=================================  ==================  ==================
-
-Power by group on the workload, the static drop figures and the sign-off
-time of release 1.2 are not recorded yet: their checks passed, but the whole
-run, which writes the figures, had not ended. The release
-1.1 build that the ECO started from was made by the CI run of c04dadd. Make
-found every release 1.1 stage of it up to date with the files of this
-commit, whose release 1.1 stages and their inputs are unchanged, and its
-LEF and Liberty are byte-equal to the committed views of release 1.1. The netlist and DEF of
-that build were not compared with those of 2928856 in this session.
+The whole ``make signoff`` of release 1.2 from a clean checkout has not run;
+release 1.1 was rebuilt here by ``make gds`` (its LEF and Liberty byte-equal
+to the committed views), and the ECO, its views, sign-off and own checks ran
+on that build one by one. The first ECO of release 1.2 (2c86d69) was not
+signed off; its partial run is in the history of this file.

@@ -76,6 +76,11 @@ eco                   2c86d69  ECO GDS     +0.528  0.000  +0.043  0         0   
 release-1.2, partial  2c86d69  sign-off    --      --     --      --        --   26 checks
                                                                                  passed, run not
                                                                                  ended
+eco, with mends       53f0f5c  ECO GDS     +0.503  0.000  +0.043  0         0    held route,
+                                                                                 302 added,
+                                                                                 88 removed
+release-1.2           8fa3982  sign-off    +0.534  0.000  +0.043  0         0    PASS, 31;
+                                                                                 release 32
 ====================  =======  ==========  ======  =====  ======  ========  ===  ==============
 
 The synthesis slack is the synthesis tool's own estimate of the layout. The

@@ -16,44 +16,45 @@ signal and supply wires left out.
 
 ## Targets and results
 
-Release 1.2 figures come from the ECO run of `make eco-gds` at 2c86d69 on a
-release 1.1 build (`runs/eco.rst`) and from the sign-off run of `tdec_eco` on
-it (`runs/release-1.2.rst`); release 1.1 figures come from `make signoff` run
+Release 1.2 figures come from the ECO run of `make eco-gds` with the RTL
+patch of 53f0f5c on a release 1.1 build (`runs/eco.rst`) and from the whole
+sign-off run of `tdec_eco` on it, recorded at 8fa3982
+(`runs/release-1.2.rst`); release 1.1 figures come from `make signoff` run
 once from a clean checkout of ca33a1e (`runs/release-1.1.rst`), except where
 the last column says otherwise. Release 1.0's figures are in
 `runs/release-1.0.rst`.
 
 | target | specification | release 1.2 | release 1.1 | from |
 | --- | --- | --- | --- | --- |
-| core clock, setup | slack >= 0 at 7.8125 ns | +0.528 ns by the flow's extraction (sign-off slack check passed, 42 of 42) | +0.534 ns (bank 5 SRAM read, functional mode, slow corner) | sign-off slack check, both modes, every corner |
-| hold | slack >= 0 | +0.043 ns by the flow's extraction, same path (sign-off passed) | +0.043 ns (a combining SRAM data input, fast corner) | sign-off slack check, both modes, every corner |
-| clock gating checks | slack >= 0, no enable excepted | same 2,743 gates (sign-off slack check passed) | 2,743 gates: setup +1.056 ns, hold +0.204 ns at worst | sign-off slack check (gating), both modes, every corner |
+| core clock, setup | slack >= 0 at 7.8125 ns | +0.534 ns (bank 5 SRAM read, functional mode, slow corner) | +0.534 ns (bank 5 SRAM read, functional mode, slow corner) | sign-off slack check, both modes, every corner |
+| hold | slack >= 0 | +0.043 ns (a combining SRAM data input, fast corner) | +0.043 ns (a combining SRAM data input, fast corner) | sign-off slack check, both modes, every corner |
+| clock gating checks | slack >= 0, no enable excepted | same 2,743 gates, three with a new enable (sign-off slack check passed) | 2,743 gates: setup +1.056 ns, hold +0.204 ns at worst | sign-off slack check (gating), both modes, every corner |
 | transition | <= 0.6 ns (specification, Design limits) | met (sign-off electrical check, 19 of 19) | met at every pin, every corner | sign-off electrical check |
 | half-iteration at K = 2,560 | <= 720 cycles | 699 cycles | 699 cycles | sign-off goals (bench FIGURE) |
 | pass-through latency | exactly 2 cycles | 2 | 2 | sign-off goals (bench FIGUREs) |
 | die aspect ratio | 1.55 to 1.65 | 1.601 (outline frozen) | 1.601 | sign-off goals |
 | die area | <= 6.195 mm2 (locked), release 1.1 goal <= 5.9 mm2 | 5.832 mm2 (outline frozen) | 5.832 mm2 (3,055.20 x 1,908.90 um) | sign-off goals |
-| power on the workload | release 1.1 goal <= 150 mW | sign-off power check passed (4 of 4); figure and goal not recorded, the run had not ended | 140.2 mW | sign-off power check and goals (typical corner, 128 MHz) |
+| power on the workload | release 1.1 goal <= 150 mW | 140.3 mW | 140.2 mW | sign-off power check and goals (typical corner, 128 MHz) |
 | utilization at the start of placement | 63% | 62.99% (placement frozen) | 62.99% | layout check |
-| cells | about 100,000 planned, 200,000 as ceiling | 114,647 at synthesis of the patched RTL; 283 cells added and 62 removed by the ECO | 114,601 standard cells (2,743 clock gates) and 10 SRAMs | sign-off size check |
+| cells | about 100,000 planned, 200,000 as ceiling | 114,949 at synthesis of the patched RTL; 302 cells added and 88 removed by the ECO | 114,601 standard cells (2,743 clock gates) and 10 SRAMs | sign-off size check |
 | fanout of engine, loader and crossbar flops | <= 32 sink pins | 30, routed database | 30, routed database | `make check-fanout` |
 | signal layers | Metal1 to Metal5 | same | Metal2 to Metal5, Metal1 pin access | sign-off routing check |
-| router DRC, antennas | none | 0, 0 (flow); sign-off antenna check passed, routing check not finished at the stop | 0, 0 | sign-off routing and antenna checks |
-| static IR drop | 3% per rail | sign-off ir check passed (2 of 2); figure not recorded, the run had not ended | 0.40% VDD, 0.38% VSS | sign-off ir check, fed at the strap ends only |
+| router DRC, antennas | none | 0, 0 | 0, 0 | sign-off routing and antenna checks |
+| static IR drop | 3% per rail | 0.39% VDD, 0.38% VSS | 0.40% VDD, 0.38% VSS | sign-off ir check, fed at the strap ends only |
 | power in scan shift | no limit | 69.2 mW, drop 0.22% VDD and 0.20% VSS (estimate) | 69.1 mW, drop 0.21% VDD and 0.20% VSS (estimate) | `make shift-power` |
-| DRC of the GDS | clean, no waiver | **not measured**: not finished at the stop | 0 (862 rules) | sign-off drc check, the extra rules included |
+| DRC of the GDS | clean, no waiver | 0 (862 rules) | 0 (862 rules) | sign-off drc check, the extra rules included |
 | LVS of the GDS | clean | 11 of 11 items | 11 of 11 items | sign-off lvs check |
 | coverage | 90% of lines and branches | passed (3 of 3), patched RTL and bench | 98.35% and 97.15% | sign-off coverage check |
-| mutants | 85% of 30, 70% of 20 | passed on a run of the function checks (survivors 7, 15, 30, 103) | 90% and 95% | sign-off mutant check |
+| mutants | 85% of 30, 70% of 20 | passed (survivors 7, 15, 30, 103, as in release 1.1) | 90% and 95% | sign-off mutant check |
 | equivalence of the last netlist to the RTL | proved | proved in two steps (ECO netlist to the patched synthesis to the patched RTL); sign-off equiv passed | proved in two steps | `make equivalence` |
 | scan | full, balanced chains, capture through the gates | 16 chains (1,791 to 1,793 and 347 flops), shift and capture checked on the ECO netlist | 16 chains (1,791 to 1,792 and 344 flops), shift and capture checked on the final netlist | `make scan-flush`, `make scan-capture` |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built by `make eco-views`; LEF byte-equal to release 1.1's, Liberty with the same arcs; sign-off rebuilt check passed; read-back not run | built by `make views`, LEF and Liberty equal to a rebuild, read back within 0.023 ns on inputs and 0.010 ns on outputs | sign-off rebuilt check, `make check-views` |
-| skew between gated and buffered flops of a unit | release 1.0's 0.221 ns (plan) | 0.221 ns (combining buffer) slow, 0.075 ns fast | 0.221 ns (0.22096, combining buffer) slow, 0.075 ns fast; sign-off's extraction 0.216 ns | `make check-clock-spread` (CI dry run at 7e56e45, layout byte-equal to the release's) |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built by `make eco-views`; the LEF holds release 1.1's lines with the supply pins first, the Liberty the same arcs; read back within 0.023 ns on inputs and 0.010 ns on outputs | built by `make views`, LEF and Liberty equal to a rebuild, read back within 0.023 ns on inputs and 0.010 ns on outputs | sign-off rebuilt check, `make check-views` |
+| skew between gated and buffered flops of a unit | release 1.0's 0.221 ns (plan) | 0.219 ns (combining buffer) slow, 0.074 ns fast | 0.221 ns (0.22096, combining buffer) slow, 0.075 ns fast; sign-off's extraction 0.216 ns | `make check-clock-spread` |
 | clock buffers below a register gate | plan: one buffer, held by the skew between gated and buffered flops | same | one buffer below each of the 2,735 register gates | `make check-clock-spread`; three trials without it in `runs/clock-gate-leaves.rst` |
-| release run | `signoff run --release` passes | **not run** | SIGNOFF PASS, 31 passed | sign-off command |
-| CI time | 30 minutes | not measured: CI of the ECO not yet run to its end on a clean checkout | 21 min 36 s (landed, 445f432) | CI |
+| release run | `signoff run --release` passes | SIGNOFF PASS, 32 passed | SIGNOFF PASS, 31 passed | sign-off command |
+| CI time | 30 minutes | the landed CI of 273e28a took 55 min (3,300 s), over the aim | 21 min 36 s (landed, 445f432) | CI |
 | zero-word guard | specification, Early stop (release 1.2) | bench runs `zero_guard` and `zero_control` pass against the model; D20 to D23 covered | -- | sign-off bench check of `tdec_eco` |
-| ECO cells added, removed, moved; nets rerouted | goals at most 300, 62, 0, 750 (derived in `signoff/tdec_eco.toml`) | 283, 62, 0, 650 | -- | sign-off frozen check and goals (`--only frozen,goals`) |
+| ECO cells added, removed, moved; nets rerouted | goals at most 307, 88, 0, 810 (derived in `signoff/tdec_eco.toml`) | 302, 88, 0, 742 | -- | sign-off frozen check and goals |
 
 ## Releases
 
@@ -61,20 +62,26 @@ A release is named by its commit; Git tags are not part of the repository.
 
 - Release 1.2 adds the zero-word guard (specification, Early stop): a zero
   pass is rejected unless its checkpoint was written with ACCEPT_ZERO = 1,
-  and STATUS.zero reports it. It is a functional ECO on the routed database
-  of release 1.1: the RTL, model and bench changes are patches in `eco/`,
-  and `make eco-gds` copies the changed cones into the database that make
-  rebuilds for release 1.1 (`runs/eco.rst`). Its sign-off configuration is
-  `signoff/tdec_eco.toml`. Release 1.2 is not yet signed off: the whole
-  sign-off run of `tdec_eco` had passed the checks listed in
-  `runs/release-1.2.rst` when the session ended, and `signoff run
-  --release` and the whole `make signoff` from a clean checkout have not
-  run. Its commit is the one that records its figures
-  (`runs/release-1.2.rst`).
+  and STATUS.zero reports it. It also mends two faults of release 1.1's
+  scheduler: SNAPSHOT and STATUS.late report only a snapshot that is taken,
+  and a STOP during a copy no longer fires the bank's assertion. It is one
+  functional ECO on the routed database of release 1.1: the RTL, model and
+  bench changes are patches in `eco/`, and `make eco-gds` copies the changed
+  cones into the database that make rebuilds for release 1.1
+  (`runs/eco.rst`). Its sign-off configuration is `signoff/tdec_eco.toml`.
+  The whole sign-off run of `tdec_eco` ended in SIGNOFF PASS (31 passed),
+  its figures are recorded at 8fa3982, and `signoff run --release` on that
+  build ended in SIGNOFF PASS (32 passed). Release 1.2 is the commit that
+  adds this record to the README.
+  The first ECO of release 1.2, with the zero-word guard alone, runs at
+  2c86d69; it is not part of the build or CI.
 
 - Release 1.1 is commit 2928856: register clock gating, a 5.832 mm2 outline
   and the goals of at most 150 mW on the workload and 5.9 mm2 of die
-  (`runs/release-1.1.rst`). Its RTL is frozen from fb14428.
+  (`runs/release-1.1.rst`). Its RTL is frozen from fb14428. It keeps two
+  scheduler faults that release 1.2 mends: an untaken snapshot loads
+  SNAPSHOT and STATUS.late, and a STOP during a copy fires the bank's
+  assertion "loader write without the bank grant" in simulation.
 - Release 1.0.1 is commit 473b304: the design of release 1.0 with the sign-off
   configuration's time-outs tripled (`runs/release-1.0.rst`, "Release
   1.0.1"). Release 1.0 (dd3bd0d) is rebuilt from this commit, whose
@@ -92,8 +99,10 @@ whole sign-off command, and then the project's own checks. From release 1.2
 on it then runs the ECO stage on that build (`make eco-gds`), the ECO's
 views, the sign-off of `tdec_eco` and the ECO's own checks
 (`make eco-own-checks`), so release 1.2 needs the release 1.1 database first.
-On this machine the ECO stage took 9 min 25 s at 8 threads and its views
-46 s; the whole run of release 1.2 has not been timed. The run took
+On this machine the ECO stage took 6 min 0 s at 8 threads, its views 28 s,
+the ECO's own checks 11 min 14 s and the whole sign-off run of `tdec_eco`
+1 h 51 min, as long as its DRC check (6,651 s); the whole `make signoff`
+of release 1.2 has not been timed. The run took
 1 h 52 min for release 1.0.1 and 2 h 6 min for release 1.1 on a machine of 15
 cores and 48 GB. The slowest run seen, on another machine of the same kind
 at 7f8d1b2, took 3 h 43 min and ended in the DRC time-out that release 1.0.1
@@ -123,25 +132,30 @@ machine, one release 1.1 sign-off ran out of memory.
 
 Closed:
 
+- Release 1.2 sign-off: the whole run of `tdec_eco` on the ECO database
+  ended in SIGNOFF PASS (31 passed; levels, faults and record not
+  applicable) with the lock compared, the goals of release 1.1 and the ECO
+  goals in, and its figures recorded in `runs/signoff.csv`
+  (`runs/release-1.2.rst`).
 - Release 1.2 function: the patched RTL passes the locked bench's ten runs
   (with the register map's expectations moved to release 1.2) and the two
   new runs `zero_guard` and `zero_control`, bit-exact against the patched
-  model, with coverage above its bar (sign-off bench and coverage checks of
-  `tdec_eco`). The seven new cases regenerate from the patched model, and
-  the release 1.1 cases regenerate byte-equal.
+  model, with coverage and mutants above their bars. The `checkpoints` run
+  sweeps a snapshot across a pass at the ports and reads SNAPSHOT and
+  STATUS.late, and the `copy_rate` run stops three copies with the design's
+  assertions on and decodes each block again; both fail on the RTL before
+  the scheduler mends. Every case regenerates byte-equal from the patched
+  model.
 - The ECO stage on the release 1.1 database: 11 new scan flops and their
-  cones, no existing cell moved or resized, slack of every scene at or
-  above release 1.1's in functional mode, clock spread within 0.221 ns, no
-  router DRC or antenna violation (`runs/eco.rst`). Sign-off's frozen check
-  passes (pins, pin order, outline, placement and clock tree, with each
-  removed cell and added flop excepted), and so do its equivalence,
-  structure, crossing, slack, electrical, clock, constraint, parasitics,
-  placement, grid, macro and antenna checks on the ECO database.
-- The ECO's own checks on its database and netlist: the floorplan and scan
-  targets, the fanout cap, the clock spread, the four-state start with the
-  new flags watched (`make test-xcheck-zero` fails on an unreset zero
-  record), scan shift and capture through every chain, the two-step
-  equivalence, and the shift power (`make eco-own-checks`).
+  cones, no existing cell moved or resized, the clock spread within 0.221 ns
+  by the held-wire route, no router DRC or antenna violation
+  (`runs/eco.rst`).
+- The ECO's own checks on its database and netlist (`make eco-own-checks`,
+  11 min 14 s): the floorplan and scan targets, the fanout cap, the clock
+  spread, the four-state start with the new flags watched (`make
+  test-xcheck-zero` fails on an unreset zero record), scan shift and
+  capture through every chain, the two-step equivalence, the read-back of
+  the views and the shift power, each also on its bad input.
 
 - Function: the bench's runs pass bit-exact against the model on the RTL and
   on the synthesized and final netlists, with coverage and mutants above
@@ -163,8 +177,8 @@ Closed:
   +0.204 ns of hold at the fast one. The slices' 1-bit full flags keep their
   multiplexers (groups under four flops).
 - `signoff run --release` on release 1.1's build: SIGNOFF PASS, 31 passed.
-- CI keeps to its aim: the landed CI of 445f432 (release 1.1's design) took
-  21 min 36 s.
+- The landed CI of 445f432 (release 1.1's design) took 21 min 36 s, within
+  its aim.
 - Layout at full size: floorplan, grid, 16 scan chains, clock tree with the
   early SRAM branch, routing with no router DRC and no antenna violation,
   fill, GDS; every transition within the design limit of 0.6 ns.
@@ -185,36 +199,29 @@ Closed:
 
 Open, or only estimated:
 
-- Release 1.2 sign-off: the whole run of `tdec_eco` had not ended when the
-  session stopped (`runs/release-1.2.rst` lists the 26 checks it had
-  passed, LVS, power, static drop and the RTL check among them), so DRC,
-  routing, gate simulation, mutants, goals and record of release 1.2 are
-  not yet judged by sign-off, and its figures are not recorded. The goals on the
-  ECO figures were added after that run began and were judged by a run of
-  the frozen check and goals alone. `signoff run --release` on `tdec_eco`,
-  the whole `make signoff` from a clean checkout with its time, and
-  `make check-views` on the ECO's views (it reads sign-off's report) have
-  not run.
 - CI runs the ECO's function checks (lock, design, bench) and the ECO stage
   through GDS. The ECO's equivalence and own checks run only in `make
-  signoff` (`make eco-own-checks`, about 35 minutes here).
+  signoff`. The landed CI of 273e28a took 55 minutes, over its aim of 30.
+- The whole `make signoff` of release 1.2 from a clean checkout has not
+  run; its parts ran one by one on one build (`runs/release-1.2.rst`).
 - Mutant survivors of the `tdec_eco` draw (7, 15, 30, 103, the same as
   release 1.1's) have no better test in the ECO's bench patch: each was
   seen equal to the unmutated design at every output sample, so a test at
   the ports cannot see it.
-- A STOP during a copy fires the bank's assertion "loader write without the
-  bank grant" in releases 1.1 and 1.2. The write is dropped at the bank's
-  port multiplexer, which gives port B to the crossbar once the grant falls,
-  so the buffer and banks are not changed. The bench never stops a copy, so
-  the assertion is not judged there.
 - No bench run puts a STOP in the cycle of a CRC result; the RTL gives the
   STOP precedence there (STATUS.zero keeps its value), as the interface
   specification says, by reading only.
-- SNAPSHOT loads the beat count of a snapshot that meets a pass, although
-  the snapshot is not taken; the interface specification does not say what
-  SNAPSHOT reads then.
-- The apb_presetn removal check in shift mode lost 24 ps of hold margin to
-  the ECO's copies of clock leaf buffers (+0.066 ns by the flow).
+- No bench run puts a STOP and a snapshot in one cycle, or a snapshot in
+  the cycle after a STOP; the RTL leaves that snapshot untaken, as the
+  interface specification says, by reading only.
+- After a STOP during a copy, the following block decodes correctly also on
+  the RTL before the mend, so only the bank's assertion shows that fault in
+  the bench.
+- The apb_presetn removal check in shift mode lost 23 ps of hold margin to
+  the ECO's copies of clock leaf buffers (+0.067 ns by the flow), and the
+  flow's setup slack in functional mode fell by 24 ps (+0.503 ns) through
+  the clock nets that the held-wire route released; sign-off reads +0.534
+  ns, the same as release 1.1.
 
 - 4,013 flops keep a multiplexer: the 2,560 hard-decision bits (each has its
   own enable), groups narrower than four flops, and groups whose enable would
