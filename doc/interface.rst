@@ -205,12 +205,12 @@ release 1.2. Its revision field (bits 7:0) changes with the register map:
 STATUS.zero. In release 1.1 bit 24 of CHECKPOINT and bit 12 of STATUS read
 0.
 
-Status registers other than bit 7 are copies sent from the core. A copy is at
-most 1 us old, and is sent again after an APB reset; until the first copy
-arrives after an APB reset they read 0. The first copy arrives within 1 us of
-the end of an APB reset. While the core is in reset the copies read 0.
-apb_pclk may stop between transfers; copies are then not renewed, and the
-1 us bound holds again 1.5 us after it restarts.
+Status registers other than bits 7 and 10 are copies sent from the core. A
+copy is at most 1 us old, and is sent again after an APB reset; until the
+first copy arrives after an APB reset they read 0. The first copy arrives
+within 1 us of the end of an APB reset. While the core is in reset the copies
+read 0. apb_pclk may stop between transfers; copies are then not renewed, and
+the 1 us bound holds again 1.5 us after it restarts.
 
 Values written to BLOCK_SIZE, INTERLEAVER, REPETITION and ITERATIONS take
 effect at the next START, which captures them all. Software must write a K of
